@@ -1,0 +1,165 @@
+.. ============================================================
+.. interface.rst : ports and registers of TFOE
+.. ============================================================
+
+==========================
+TFOE ports and registers
+==========================
+
+1. Ports
+========
+
+The ports are listed below by edge. Every input is sampled on the rising edge
+of its clock, and every output is driven from a register of its clock, except
+where the table says otherwise.
+
+=================  =====  =====  =========  ==========================================================
+Port               Dir    Bits   Clock      Function
+=================  =====  =====  =========  ==========================================================
+est_valid          in     1      core_clk   a beat is offered
+est_ready          out    1      core_clk   the beat is accepted when valid and ready are both 1
+est_data           in     64     core_clk   two estimates (specification, section 3.1)
+est_side           in     8      core_clk   sideband, see below
+rpt_valid          out    1      core_clk   a report word is offered
+rpt_ready          in     1      core_clk   the word is taken when valid and ready are both 1
+rpt_data           out    32     core_clk   report word (specification, section 3.9)
+reg_clk            in     1      -          register port clock, 245.76 MHz
+reg_rst_n          in     1      async      register port reset, active low
+reg_req            in     1      reg_clk    request level of the four-phase handshake
+reg_write          in     1      reg_clk    1 for a write, 0 for a read
+reg_addr           in     8      reg_clk    register address
+reg_wdata          in     32     reg_clk    write data
+reg_ack            out    1      reg_clk    acknowledge level
+reg_rdata          out    32     reg_clk    read data, valid while reg_ack is 1
+reg_irq            out    1      reg_clk    interrupt, active high level
+core_clk           in     1      -          core clock, 1105.92 MHz
+core_rst_n         in     1      async      core reset, active low
+scan_en            in     1      -          scan shift enable; also opens every clock gate
+test_mode          in     1      -          test mode; resets bypass their synchronizers
+scan_in            in     16     -          scan chain inputs, chain 15 on reg_clk
+scan_out           out    16     -          scan chain outputs, tied low before scan insertion
+=================  =====  =====  =========  ==========================================================
+
+``est_ready`` and ``rpt_valid`` are registers gated by the asynchronously
+asserted core reset, so they fall with ``core_rst_n``. ``reg_ack`` is gated
+the same way by ``reg_rst_n``.
+
+The sideband fields are listed below.
+
+==========  ========  ================================================
+Bits        Field     Meaning
+==========  ========  ================================================
+1:0         point     point p of the beat
+3:2         occasion  occasion o of the beat
+4           last      1 on the 384th beat of a point
+6:5         carrier   carrier of the set
+7           -         ignored
+==========  ========  ================================================
+
+1.1 Estimate port
+-----------------
+
+A beat is transferred in each cycle in which ``est_valid`` and ``est_ready``
+are both 1. The source must hold the beat and ``est_valid`` until the beat is
+accepted. ``est_ready`` can fall in any cycle, and is low from the final beat
+of an occasion until the correlation of that occasion has read the snapshot
+store. While ingest discards beats after a framing error, it accepts one beat
+every cycle.
+
+1.2 Report port
+---------------
+
+A report word is transferred in each cycle in which ``rpt_valid`` and
+``rpt_ready`` are both 1. ``rpt_data`` is stable while ``rpt_valid`` is 1 and
+the word has not been taken. The sink can hold ``rpt_ready`` low for any time
+without loss.
+
+1.3 Register port
+-----------------
+
+An access is a four-phase handshake on ``reg_clk``:
+
+1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``, with ``reg_ack`` low.
+2. The block executes the access once and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is 1.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may rise after that.
+
+The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the
+rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four
+``reg_clk`` cycles to be acknowledged and two more to complete. While the core
+is in reset, a request is not acknowledged. It is executed once after the core
+leaves reset, on the registers' reset values. While the register port is in
+reset, ``reg_ack`` is low and requests are ignored. A request that is high when
+the register-port reset ends is taken as a new request.
+
+2. Registers
+============
+
+Registers are 32 bits wide, one at each address. Unlisted addresses read 0 and
+ignore writes, and unlisted bits read 0. Every register is in ``core_clk`` and
+is reset by the core reset.
+
+=======  ============  ======  ============  ==================================
+Address  Name          Access  Reset         Function
+=======  ============  ======  ============  ==================================
+0x00     ID            RO      0x544601nn    nn is LANES
+0x01     CTRL          RW      0x00000422    filter shifts and point count
+0x02     COMMAND       WO      0             filter clear
+0x03     STATUS        RO      0             ingest and report state
+0x04     IRQ_STATUS    W1C     0             interrupt events
+0x05     IRQ_ENABLE    RW      0x00000001    interrupt enables
+0x06     SET_COUNT     RO      0             sets reported
+0x07     DROP_COUNT    RO      0             framing errors
+=======  ============  ======  ============  ==================================
+
+The fields are listed below.
+
+==========  =======  ===========  ================================================================
+Register    Bits     Name         Function
+==========  =======  ===========  ================================================================
+CTRL        2:0      TIME_SHIFT   kt of the tracking filter
+CTRL        6:4      FREQ_SHIFT   kf of the tracking filter
+CTRL        10:8     POINTS       N, points in use; a write of a value outside 2 to 4 leaves the field unchanged
+COMMAND     0        CLEAR        writing 1 makes every filter state invalid
+STATUS      0        DISCARDING   ingest is discarding beats after a framing error
+STATUS      1        SET_OPEN     ingest has accepted the first beat of a set but not its final beat
+STATUS      2        REPORTING    the report FIFO holds a word
+IRQ_STATUS  0        FRAME_ERROR  a framing error was seen
+IRQ_STATUS  1        SET_DONE     the last report word of a set entered the report FIFO
+IRQ_ENABLE  1:0      ENABLE       bit i passes IRQ_STATUS bit i to reg_irq
+SET_COUNT   15:0     COUNT        sets whose last report word entered the FIFO, modulo 2^16
+DROP_COUNT  15:0     COUNT        framing errors, saturating at 0xFFFF
+==========  =======  ===========  ================================================================
+
+``reg_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit, synchronized to
+``reg_clk``.
+
+3. Requests that meet
+=====================
+
+The outcome of each request that can meet another on one register or resource
+is listed below.
+
+==============================================  ================================================================
+Requests                                        Outcome
+==============================================  ================================================================
+W1C of an IRQ_STATUS bit and a new event        the bit stays set
+  in the same cycle
+CTRL write during a set                         the set keeps the values taken at its first beat; the write
+                                                applies from the next set's first beat
+CTRL write in the cycle of a set's first beat   the order is free: the set takes either value
+COMMAND.CLEAR and a filter update in the        the state is cleared; the update is lost
+  same cycle
+COMMAND.CLEAR during a set                      states updated later in the set start afresh from their
+                                                measurement
+Register access during a core reset             not acknowledged until the core leaves reset; executed once
+                                                afterwards, on the reset values
+Register-port reset during an access            ``reg_ack`` falls with the pin; a write that the core has
+                                                started completes intact, one it has not started is not made
+Core reset during an accepted beat or report    the transfer in the cycle where the pin falls does not complete;
+                                                the set in flight and the FIFO are dropped
+Read of SET_COUNT or DROP_COUNT while it        the old or the new value
+  changes
+==============================================  ================================================================

@@ -1,0 +1,34 @@
+# ==============================================================
+# tfoe.toml : sign-off configuration of the base outline
+# ==============================================================
+
+include = "signoff/tfoe.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/tfoe/synth/1_synth.v"
+odb   = "build/tfoe/final/final.odb"
+gds   = "build/tfoe/final/final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis by the scan stage"
