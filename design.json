@@ -24,18 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9042, "target_ns": 0.9042},
-    {"port": "reg_clk", "period_ns": 4.069, "target_ns": 4.069}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.069,
+      "target_ns": 4.069
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tfoe_tb",
-    "files": ["tb/tfoe_tb.sv"],
+    "files": [
+      "tb/tfoe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -47,16 +67,31 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tfoe_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_occasion_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Radar Sinyal İşleme Algoritmalarının FPGA ve GPU Üzerinde Uygulanmasının Başarım Analizi",
-    "Şablon Eşleştirme Yöntemi ile Nesne Takibi ve Yüksek Hızlı FPGA Gerçeklemesi"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_occasion_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Radar Sinyal İşleme Algoritmalarının FPGA ve GPU Üzerinde Uygulanmasının Başarım Analizi",
+      "Şablon Eşleştirme Yöntemi ile Nesne Takibi ve Yüksek Hızlı FPGA Gerçeklemesi"
+    ]
+  }
 }

@@ -430,6 +430,14 @@ are on one vertical edge (M4), so macros are placed R0 or MY. Signals route on
 M1 to M7. The reduced outline moves the east edge to 0.96W and keeps every
 other pin, macro and region.
 
+The reduced core is 0.855 W^2, so its utilization limit of 56% equals
+0.56 x 0.855 / 0.895 = 53.5% of the base core. The routed base outline is
+therefore held to at most 52% utilization (cells, taps and macros over the
+notched core, fill and decap excluded), which leaves 1.5 points for the extra
+buffers of the reduced run. Cell area may also grow at most 15% from the
+scan-inserted netlist to the routed database. Both figures are measured at
+every routed run.
+
 8. Clock tree and power
 =======================
 
