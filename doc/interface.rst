@@ -121,8 +121,8 @@ Register    Bits     Name         Function
 ==========  =======  ===========  ================================================================
 CTRL        2:0      TIME_SHIFT   kt of the tracking filter
 CTRL        6:4      FREQ_SHIFT   kf of the tracking filter
-CTRL        10:8     POINTS       N, points in use; a write of a value outside 2 to 4 leaves the field unchanged
-COMMAND     0        CLEAR        writing 1 makes every filter state invalid
+CTRL        10:8     POINTS       N, points in use; a write of a value outside 2 to 4 leaves this field unchanged and writes the others
+COMMAND     0        CLEAR        writing 1 makes every filter state invalid; other bits are ignored
 STATUS      0        DISCARDING   ingest is discarding beats after a framing error
 STATUS      1        SET_OPEN     ingest has accepted the first beat of a set but not its final beat
 STATUS      2        REPORTING    the report FIFO holds a word

@@ -197,7 +197,9 @@ interpolation is made. The denominators and numerators are::
     den_f = 2 * (2*M0 - Mf- - Mf+)        num_f = Mf+ - Mf-
     den_d = 2 * (2*M0 - Md- - Md+)        num_d = Md+ - Md-
 
-The estimate is flat when den_f = 0, or when 0 < d* < 127 and den_d = 0. The
+The estimate is flat when den_f = 0, or when 0 < d* < 127 and den_d = 0.
+Because equal magnitudes resolve to the smaller index, den_d is never 0 in
+practice, and a flat estimate needs f* = 0 with M(d*, 15) = M0 = M(d*, 1). The
 rounded fraction of a step in units of 1/x is::
 
     frac(x, num, den) = sign(num) * floor((2*x*|num| + den) / (2*den))
@@ -325,6 +327,13 @@ Ingest leaves reset as if a boundary had just been accepted, so a set that
 starts in the first cycle after reset is taken and no error is raised for the
 reset itself. A beat that follows a boundary and is not point 0 and occasion 0
 is a framing error. ``est_side[7]`` is ignored.
+
+The beat that raises an error is discarded even when it has point 0 and
+occasion 0, so it never starts a set. No further error is counted while ingest
+discards. A beat other than point 0 and occasion 0 right after a completed set
+or after reset is an error, although no set is dropped by it. A point-0,
+occasion-0 beat with ``last`` set after a boundary starts a set, which is
+dropped at once.
 
 6. Clocks, resets and modes
 ===========================

@@ -1,0 +1,795 @@
+#!/usr/bin/env python3
+# ============================================================
+# gen_cases.py : testbench cases from the reference model
+# ============================================================
+
+import argparse
+import cmath
+import math
+import random
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import tfoe_model as model  # noqa: E402
+
+# ------------------------------------------------------------
+# Stimulus operations
+# ------------------------------------------------------------
+
+BEAT = 0x01
+WRITE = 0x02
+READ = 0x03
+WAIT = 0x04
+CORE_RESET = 0x05
+REG_RESET = 0x06
+END = 0x07
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASE_DIRECTORY = REPOSITORY / "tests" / "cases"
+COMMAND = "python3 model/gen_cases.py"
+
+
+def operation(code, operand=0):
+    return f"{code:02x}{operand:018x}"
+
+
+# ------------------------------------------------------------
+# Channel data
+# ------------------------------------------------------------
+
+@dataclass
+class Offset:
+    delay: float
+    frequency: float
+    phase: float = None
+
+
+REFERENCE_TAPS = [(0.0, 1.0), (6.4, 0.3), (11.7, 0.18)]
+NOISE = 0.02
+
+
+# Levels sit just above or just below a power of two, so the exponent of a point
+# changes between occasions while its amplitude changes by less than 20%.
+def point_level(rng, base, step):
+    if step:
+        return (1 << (14 - base)) * rng.uniform(0.93, 0.99)
+    return (1 << (14 - base)) * rng.uniform(1.02, 1.10)
+
+
+def scale_to(values, level):
+    peak = max(max(abs(z.real), abs(z.imag)) for z in values)
+    return [z * (level / peak) for z in values]
+
+
+def quantize(values):
+    return [(max(-32767, min(32767, round(z.real))), max(-32767, min(32767, round(z.imag))))
+            for z in values]
+
+
+def channel_set(seed, offsets, bases=None, full_scale=()):
+    rng = random.Random(seed)
+    points = len(offsets) + 1
+    if bases is None:
+        bases = [rng.randint(0, 3) for _ in range(points)]
+    steps = [[0] * points] + [[rng.randint(0, 1) for _ in range(points)] for _ in range(3)]
+
+    tap_phases = [rng.uniform(0, 2 * math.pi) for _ in REFERENCE_TAPS]
+    reference = [
+        sum(gain * cmath.exp(1j * (phase - 2 * math.pi * k * delay / 1024))
+            for (delay, gain), phase in zip(REFERENCE_TAPS, tap_phases))
+        for k in range(model.SUBCARRIERS)
+    ]
+    rms = math.sqrt(sum(abs(z) ** 2 for z in reference) / len(reference))
+    start_phases = [offset.phase if offset and offset.phase is not None
+                    else rng.uniform(0, 2 * math.pi) for offset in offsets]
+
+    estimates = []
+    for o in range(model.OCCASIONS):
+        occasion = []
+        for p in range(points):
+            offset = offsets[p - 1] if p else Offset(0.0, 0.0, 0.0)
+            if offset is None:
+                occasion.append([(0, 0)] * model.SUBCARRIERS)
+                continue
+
+            rotation = 2 * math.pi * offset.frequency * o / 16 + (start_phases[p - 1] if p else 0.0)
+            values = [
+                z * cmath.exp(1j * (rotation - 2 * math.pi * k * offset.delay / 1024))
+                + complex(rng.gauss(0, NOISE * rms), rng.gauss(0, NOISE * rms))
+                for k, z in enumerate(reference)
+            ]
+            level = point_level(rng, bases[p], steps[o][p])
+            occasion.append(quantize(scale_to(values, level)))
+
+        # Full-scale estimates
+        for p, k in full_scale:
+            occasion[0][k] = (-32768, -32768)
+            occasion[p][k] = (-32768, -32768)
+        estimates.append(occasion)
+
+    return estimates
+
+
+def set_beats(estimates, carrier, points):
+    beats = []
+    for o in range(model.OCCASIONS):
+        for p in range(points):
+            values = estimates[o][p]
+            for b in range(model.BEATS):
+                side = model.pack_side(p, o, b == model.BEATS - 1, carrier)
+                beats.append((side, model.pack_beat(values[2 * b], values[2 * b + 1])))
+    return beats
+
+
+def position(points, occasion, point, beat):
+    return (occasion * points + point) * model.BEATS + beat
+
+
+def with_side(beat, point=None, occasion=None, last=None, carrier=None, spare=None):
+    side, data = beat
+    fields = {
+        "point": (point, 0, 0x3),
+        "occasion": (occasion, 2, 0x3),
+        "last": (last, 4, 0x1),
+        "carrier": (carrier, 5, 0x3),
+        "spare": (spare, 7, 0x1),
+    }
+    for value, shift, mask in fields.values():
+        if value is not None:
+            side = (side & ~(mask << shift)) | ((int(value) & mask) << shift)
+    return side, data
+
+
+# ------------------------------------------------------------
+# Peak checks
+# ------------------------------------------------------------
+
+# The magnitude approximation errs by up to 7%, which moves the frequency peak by
+# up to about 0.4 step near a bin edge, so the frequency check allows 28/64 step.
+TIME_TOLERANCE = 1
+FREQ_TOLERANCE = 28
+
+
+def check_peaks(result, offsets):
+    for pair, (offset, measured) in enumerate(zip(offsets, result.measured.measurements), start=1):
+        label = f"pair {pair}"
+        if offset is None:
+            assert measured.flat and measured.quality == 0, label
+            continue
+
+        assert not measured.flat, label
+        assert measured.peak_delay == 64 + round(offset.delay), (label, measured)
+        bin_error = (measured.peak_frequency - offset.frequency) % 16 - 8
+        assert abs(bin_error) < 1, (label, measured)
+        assert abs(measured.time - 8 * offset.delay) <= TIME_TOLERANCE, (label, measured)
+        freq_error = (measured.freq - 64 * offset.frequency + 512) % 1024 - 512
+        assert abs(freq_error) <= FREQ_TOLERANCE, (label, measured)
+
+
+# ------------------------------------------------------------
+# Case writer
+# ------------------------------------------------------------
+
+# Reads and writes whose outcome depends on when a set's reports appear.
+TIMED_READS = {model.ADDRESS_STATUS, model.ADDRESS_IRQ_STATUS, model.ADDRESS_SET_COUNT}
+
+
+class Case:
+
+    def __init__(self, name, lanes):
+        self.name = name
+        self.model = model.Estimator(lanes)
+        self.lines = []
+        self.waited = 0
+        self.beat_count = 0
+
+    @property
+    def pending(self):
+        return len(self.model.reports) > self.waited
+
+    def beat(self, side, data):
+        self.model.beat(side, data)
+        self.lines.append(operation(BEAT, (side << 64) | data))
+        self.beat_count += 1
+
+    def beats(self, stream):
+        for side, data in stream:
+            self.beat(side, data)
+
+    def write(self, address, data):
+        timed = (address == model.ADDRESS_COMMAND and data & 1) or \
+                (address == model.ADDRESS_IRQ_STATUS and data & model.SET_DONE)
+        assert not (timed and self.pending), f"{self.name}: WAIT needed before write {address:#x}"
+        self.model.write(address, data)
+        self.lines.append(operation(WRITE, (address << 32) | data))
+
+    def read(self, address, expected=None):
+        assert not (address in TIMED_READS and self.pending), \
+            f"{self.name}: WAIT needed before read {address:#x}"
+        value = self.model.read(address)
+        if expected is not None:
+            assert value == expected, f"{self.name}: read {address:#x} gives {value:#x}"
+        self.lines.append(operation(READ, (address << 32) | value))
+        return value
+
+    def wait(self):
+        self.waited = len(self.model.reports)
+        self.lines.append(operation(WAIT, self.waited))
+
+    def core_reset(self, cycles):
+        if self.pending:
+            self.wait()
+        self.model.core_reset()
+        self.lines.append(operation(CORE_RESET, cycles))
+
+    def reg_reset(self, cycles):
+        self.model.reg_reset()
+        self.lines.append(operation(REG_RESET, cycles))
+
+    def send_set(self, estimates, carrier, offsets, stream=None):
+        before = len(self.model.sets)
+        self.beats(stream if stream is not None else set_beats(estimates, carrier, len(offsets) + 1))
+        assert len(self.model.sets) == before + 1, f"{self.name}: set not completed"
+        result = self.model.sets[-1]
+        check_peaks(result, offsets)
+        return result
+
+    def finish(self, directory):
+        self.lines.append(operation(END))
+        stim = directory / f"{self.name}.stim"
+        expected = directory / f"{self.name}.rpt"
+        stim.write_text("\n".join(self.lines) + "\n")
+        words = [f"{len(self.model.reports):08x}"] + [f"{word:08x}" for word in self.model.reports]
+        expected.write_text("\n".join(words) + "\n")
+        return {
+            "name": self.name,
+            "operations": len(self.lines),
+            "beats": self.beat_count,
+            "sets": len(self.model.sets),
+            "words": len(self.model.reports),
+        }
+
+
+def ctrl(points, time_shift=2, freq_shift=2):
+    return time_shift | (freq_shift << 4) | (points << 8)
+
+
+# ------------------------------------------------------------
+# workload
+# ------------------------------------------------------------
+
+def case_workload(case):
+    plan = [
+        ([Offset(3.3, 1.1), Offset(-12.6, -3.9), Offset(27.1, 5.1)], [0, 1, 2, 0]),
+        ([Offset(3.6, 1.0), Offset(-12.2, -4.0), Offset(26.6, 5.0)], [2, 0, 1, 3]),
+        ([Offset(3.9, 0.9), Offset(-11.8, -4.1), Offset(26.3, 4.9)], [1, 3, 0, 1]),
+    ]
+    previous = None
+
+    for index, (offsets, bases) in enumerate(plan):
+        estimates = channel_set(f"workload-{index}", offsets, bases)
+        result = case.send_set(estimates, 0, offsets)
+
+        # Occasion-0 scales must change between sets for every pair.
+        exponents = result.measured.exponents
+        assert exponents[0] == bases
+        assert any(row != bases for row in exponents[1:])
+        first_scales = [scales[0] for scales in result.measured.scales]
+        if previous is not None:
+            assert all(a != b for a, b in zip(first_scales, previous))
+        previous = first_scales
+
+
+# ------------------------------------------------------------
+# points
+# ------------------------------------------------------------
+
+def case_points(case):
+    carrier = 1
+
+    case.write(model.ADDRESS_CTRL, ctrl(2))
+    case.read(model.ADDRESS_CTRL, ctrl(2))
+    offsets = [Offset(-6.3, 2.1)]
+    case.send_set(channel_set("points-0", offsets), carrier, offsets)
+
+    case.write(model.ADDRESS_CTRL, ctrl(3))
+    offsets = [Offset(-5.8, 2.0), Offset(14.2, -6.1)]
+    estimates = channel_set("points-1", offsets)
+    stream = set_beats(estimates, carrier, 3)
+    split = position(3, 3, 1, 200)
+
+    # POINTS written during the last occasion applies to the next set only
+    case.beats(stream[:split])
+    case.write(model.ADDRESS_CTRL, ctrl(4))
+    case.read(model.ADDRESS_CTRL, ctrl(4))
+    case.send_set(estimates, carrier, offsets, stream[split:])
+    assert case.model.sets[-1].record.points == 3
+
+    offsets = [Offset(-5.4, 1.9), Offset(13.8, -5.9), Offset(-40.7, 6.1)]
+    case.send_set(channel_set("points-2", offsets), carrier, offsets)
+    assert case.model.sets[-1].record.points == 4
+
+
+# ------------------------------------------------------------
+# carriers
+# ------------------------------------------------------------
+
+def case_carriers(case):
+    case.write(model.ADDRESS_CTRL, ctrl(2))
+
+    # The first set starts at 0.195 rad. At -8.25 steps the measured fraction
+    # moves with the phase through the magnitude approximation, and this phase
+    # measures the -8.25 steps (496) exactly.
+    plan = [
+        (1, Offset(2.0, -8.25, 0.195)),
+        (2, Offset(-3.0, 7.9)),
+        (1, Offset(2.4, -7.9)),
+        (2, Offset(-3.4, 8.1)),
+        (1, Offset(2.8, -8.1)),
+        (2, Offset(-3.8, 7.95)),
+    ]
+
+    for index, (carrier, offset) in enumerate(plan):
+        estimates = channel_set(f"carriers-{index}", [offset])
+        stream = set_beats(estimates, carrier, 2)
+
+        # Shift change in mid-set takes effect from the next set
+        if index == 3:
+            split = position(2, 2, 0, 10)
+            case.beats(stream[:split])
+            case.write(model.ADDRESS_CTRL, ctrl(2, time_shift=4, freq_shift=0))
+            stream = stream[split:]
+
+        result = case.send_set(estimates, carrier, [offset], stream)
+        if index == 0:
+            assert result.measured.measurements[0].freq == 496
+            assert model.split_report(result.words[0])["freq"] == 496
+        if index == 3:
+            assert result.record.time_shift == 2
+        if index == 4:
+            assert result.record.time_shift == 4 and result.record.freq_shift == 0
+
+
+# ------------------------------------------------------------
+# edges
+# ------------------------------------------------------------
+
+def case_edges(case):
+    carrier = 3
+    case.write(model.ADDRESS_CTRL, ctrl(3))
+
+    # Peaks at both ends of the delay range and a saturating product
+    offsets = [Offset(-64.0, 2.1), Offset(63.0, -5.1)]
+    full_scale = [(2, 100), (2, 101), (2, 517)]
+    estimates = channel_set("edges-0", offsets, full_scale=full_scale)
+    first = case.send_set(estimates, carrier, offsets)
+    assert [m.peak_delay for m in first.measured.measurements] == [0, 127]
+    assert [m.time for m in first.measured.measurements] == [-512, 504]
+    for o in range(model.OCCASIONS):
+        exponents = first.measured.exponents[o]
+        assert exponents[0] == 0 and exponents[2] == 0
+        products = model.pair_products(estimates[o][2], estimates[o][0], 0, 0)
+        assert sum(1 for product in products if product == (32767, 0)) == len(full_scale)
+
+    # All-zero pair leaves its filter state unchanged
+    offsets = [Offset(-20.3, 3.1), None]
+    second = case.send_set(channel_set("edges-1", offsets), carrier, offsets)
+    held = model.split_report(second.words[1])
+    kept = model.split_report(first.words[1])
+    assert held["quality"] == 0 and (held["time"], held["freq"]) == (kept["time"], kept["freq"])
+
+    # Clear between sets
+    case.wait()
+    case.write(model.ADDRESS_COMMAND, 1)
+    offsets = [Offset(9.7, -1.1), None]
+    third = case.send_set(channel_set("edges-2", offsets), carrier, offsets)
+    fresh = model.split_report(third.words[0])
+    measured = third.measured.measurements[0]
+    assert (fresh["time"], fresh["freq"]) == (measured.time, measured.freq)
+    assert third.words[1] == model.report_word(carrier, 2, 0, 0, 0)
+
+
+# ------------------------------------------------------------
+# framing
+# ------------------------------------------------------------
+
+def case_framing(case):
+    points = 2
+    offsets = [Offset(7.2, -2.1)]
+    case.write(model.ADDRESS_CTRL, ctrl(points))
+    case.write(model.ADDRESS_IRQ_ENABLE, 3)
+    case.read(model.ADDRESS_IRQ_STATUS, 0)
+    case.read(model.ADDRESS_DROP_COUNT, 0)
+
+    # Wrong point in mid-point
+    stream = set_beats(channel_set("framing-0", offsets), 0, points)
+    error = position(points, 0, 0, 200)
+    stream[error] = with_side(stream[error], point=1)
+    case.beats(stream[:position(points, 1, 0, 0)])
+    case.read(model.ADDRESS_STATUS, model.STATUS_DISCARDING)
+    case.read(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR)
+    case.read(model.ADDRESS_DROP_COUNT, 1)
+
+    # Resynchronization, with the ignored sideband bit toggling
+    estimates = channel_set("framing-1", offsets)
+    stream = [with_side(beat, spare=index & 1) for index, beat in enumerate(set_beats(estimates, 0, points))]
+    case.send_set(estimates, 0, offsets, stream)
+    case.wait()
+    case.read(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR | model.SET_DONE)
+    case.read(model.ADDRESS_SET_COUNT, 1)
+    case.write(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR | model.SET_DONE)
+    case.read(model.ADDRESS_IRQ_STATUS, 0)
+
+    # Occasion 1 right after a completed set
+    stream = set_beats(channel_set("framing-2", offsets), 0, points)
+    case.beats(stream[position(points, 1, 0, 0):position(points, 1, 1, 0)])
+    case.read(model.ADDRESS_DROP_COUNT, 2)
+
+    # Wrong occasion; the boundary then comes from the beat count alone
+    stream = set_beats(channel_set("framing-3", offsets), 0, points)
+    error = position(points, 1, 0, 0)
+    case.beats(stream[:error])
+    case.beat(*with_side(stream[error], occasion=2))
+    filler = with_side(stream[1], last=0)
+    case.beats([filler] * (model.BEATS - 1))
+    assert case.model.record is None and case.model.since_boundary == 0
+
+    # Wrong carrier
+    stream = set_beats(channel_set("framing-4", offsets), 0, points)
+    error = position(points, 2, 1, 0)
+    case.beats(stream[:error])
+    case.beat(*with_side(stream[error], carrier=1))
+    case.beats(stream[error + 1:position(points, 3, 0, 0)])
+    case.read(model.ADDRESS_DROP_COUNT, 4)
+    case.read(model.ADDRESS_STATUS, model.STATUS_DISCARDING)
+
+    # Misplaced last, then a set at once
+    stream = set_beats(channel_set("framing-5", offsets), 0, points)
+    error = position(points, 0, 1, 100)
+    case.beats(stream[:error])
+    case.beat(*with_side(stream[error], last=1))
+
+    # Missing last on the final beat, then a set at once
+    stream = set_beats(channel_set("framing-6", offsets), 0, points)
+    stream[-1] = with_side(stream[-1], last=0)
+    case.beats(stream)
+    case.read(model.ADDRESS_STATUS, model.STATUS_DISCARDING)
+    case.read(model.ADDRESS_DROP_COUNT, 6)
+
+    case.send_set(channel_set("framing-7", offsets), 0, offsets)
+    case.wait()
+    case.read(model.ADDRESS_DROP_COUNT, 6)
+    case.read(model.ADDRESS_SET_COUNT, 2)
+    case.read(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR | model.SET_DONE)
+    case.write(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR)
+    case.read(model.ADDRESS_IRQ_STATUS, model.SET_DONE)
+    case.write(model.ADDRESS_IRQ_ENABLE, 0)
+    case.read(model.ADDRESS_IRQ_ENABLE, 0)
+
+
+# ------------------------------------------------------------
+# core_reset
+# ------------------------------------------------------------
+
+def case_core_reset(case):
+    carrier = 2
+    case.write(model.ADDRESS_CTRL, ctrl(2, freq_shift=1))
+    case.write(model.ADDRESS_IRQ_ENABLE, 3)
+
+    offsets = [Offset(-9.2, 4.1)]
+    case.send_set(channel_set("core_reset-0", offsets), carrier, offsets)
+    case.wait()
+    case.read(model.ADDRESS_SET_COUNT, 1)
+
+    # Reset in mid-ingest, with a four-point set starting right after it
+    stream = set_beats(channel_set("core_reset-1", offsets), carrier, 2)
+    case.beats(stream[:position(2, 1, 0, 151)])
+    case.core_reset(8)
+
+    offsets = [Offset(11.4, -2.9), Offset(-3.3, 1.9), Offset(30.2, -6.9)]
+    estimates = channel_set("core_reset-2", offsets)
+    stream = set_beats(estimates, carrier, 4)
+    case.beat(*stream[0])
+    case.read(model.ADDRESS_CTRL, model.CTRL_RESET)
+    case.read(model.ADDRESS_IRQ_ENABLE, model.IRQ_ENABLE_RESET)
+    case.read(model.ADDRESS_IRQ_STATUS, 0)
+    case.read(model.ADDRESS_SET_COUNT, 0)
+    case.read(model.ADDRESS_DROP_COUNT, 0)
+    case.read(model.ADDRESS_STATUS, model.STATUS_SET_OPEN)
+    result = case.send_set(estimates, carrier, offsets, stream[1:])
+    fresh = model.split_report(result.words[0])
+    measured = result.measured.measurements[0]
+    assert (fresh["time"], fresh["freq"]) == (measured.time, measured.freq)
+
+    # Reset while idle, then an access at once
+    case.core_reset(8)
+    case.read(model.ADDRESS_SET_COUNT, 0)
+    case.read(model.ADDRESS_IRQ_STATUS, 0)
+    case.read(model.ADDRESS_CTRL, model.CTRL_RESET)
+    case.write(model.ADDRESS_CTRL, ctrl(2, time_shift=4, freq_shift=3))
+    case.read(model.ADDRESS_CTRL, ctrl(2, time_shift=4, freq_shift=3))
+
+
+# ------------------------------------------------------------
+# reg_reset
+# ------------------------------------------------------------
+
+def case_reg_reset(case):
+    carrier = 1
+    case.write(model.ADDRESS_CTRL, ctrl(2))
+
+    offsets = [Offset(-15.6, 6.1)]
+    estimates = channel_set("reg_reset-0", offsets)
+    stream = set_beats(estimates, carrier, 2)
+    first = position(2, 1, 0, 200)
+    second = position(2, 2, 1, 50)
+
+    case.beats(stream[:first])
+    case.reg_reset(3)
+    case.read(model.ADDRESS_CTRL, ctrl(2))
+    case.beats(stream[first:second])
+    case.reg_reset(3)
+    case.write(model.ADDRESS_IRQ_ENABLE, 2)
+    case.read(model.ADDRESS_IRQ_ENABLE, 2)
+    case.send_set(estimates, carrier, offsets, stream[second:])
+
+    # While the set is correlated and reported
+    case.reg_reset(4)
+    case.write(model.ADDRESS_CTRL, ctrl(2, time_shift=0))
+    case.read(model.ADDRESS_CTRL, ctrl(2, time_shift=0))
+
+    offsets = [Offset(-16.1, 6.0)]
+    result = case.send_set(channel_set("reg_reset-1", offsets), carrier, offsets)
+    assert model.split_report(result.words[0])["time"] == result.measured.measurements[0].time
+    case.wait()
+    case.read(model.ADDRESS_SET_COUNT, 2)
+    case.read(model.ADDRESS_IRQ_STATUS, model.SET_DONE)
+
+
+# ------------------------------------------------------------
+# registers
+# ------------------------------------------------------------
+
+def case_registers(case):
+    resets = [
+        (model.ADDRESS_ID, model.ID_BASE | case.model.lanes),
+        (model.ADDRESS_CTRL, model.CTRL_RESET),
+        (model.ADDRESS_COMMAND, 0),
+        (model.ADDRESS_STATUS, 0),
+        (model.ADDRESS_IRQ_STATUS, 0),
+        (model.ADDRESS_IRQ_ENABLE, model.IRQ_ENABLE_RESET),
+        (model.ADDRESS_SET_COUNT, 0),
+        (model.ADDRESS_DROP_COUNT, 0),
+    ]
+    for address, value in resets:
+        case.read(address, value)
+    for address in (0x08, 0x0F, 0x10, 0x40, 0x80, 0x81, 0xFF):
+        case.read(address, 0)
+
+    # CTRL fields and the POINTS write filter
+    case.write(model.ADDRESS_CTRL, 0x00000351)
+    case.read(model.ADDRESS_CTRL, 0x00000351)
+    case.write(model.ADDRESS_CTRL, 0xFFFFFFFF)
+    case.read(model.ADDRESS_CTRL, 0x00000377)
+    for points in (0, 1, 5, 6):
+        case.write(model.ADDRESS_CTRL, points << 8)
+        case.read(model.ADDRESS_CTRL, 0x00000300)
+    for points in (2, 4, 3):
+        case.write(model.ADDRESS_CTRL, points << 8)
+        case.read(model.ADDRESS_CTRL, points << 8)
+
+    # Read-only and write-only registers
+    case.write(model.ADDRESS_ID, 0)
+    case.read(model.ADDRESS_ID, model.ID_BASE | case.model.lanes)
+    case.write(model.ADDRESS_STATUS, 0xFFFFFFFF)
+    case.read(model.ADDRESS_STATUS, 0)
+    case.write(model.ADDRESS_SET_COUNT, 0x1234)
+    case.read(model.ADDRESS_SET_COUNT, 0)
+    case.write(model.ADDRESS_DROP_COUNT, 0x1234)
+    case.read(model.ADDRESS_DROP_COUNT, 0)
+    case.write(model.ADDRESS_COMMAND, 0xFFFFFFFF)
+    case.read(model.ADDRESS_COMMAND, 0)
+
+    # IRQ_ENABLE and an empty IRQ_STATUS
+    case.write(model.ADDRESS_IRQ_ENABLE, 0xFFFFFFFF)
+    case.read(model.ADDRESS_IRQ_ENABLE, 0x3)
+    case.write(model.ADDRESS_IRQ_ENABLE, 0)
+    case.read(model.ADDRESS_IRQ_ENABLE, 0)
+    case.write(model.ADDRESS_IRQ_STATUS, 0xFFFFFFFF)
+    case.read(model.ADDRESS_IRQ_STATUS, 0)
+
+    # Unmapped writes, including addresses that alias CTRL and IRQ_ENABLE in the low bits
+    case.write(0x08, 0xFFFFFFFF)
+    case.write(0x81, 0x00000477)
+    case.write(0x85, 0x3)
+    case.read(0x08, 0)
+    case.read(0x81, 0)
+    case.read(model.ADDRESS_CTRL, 0x00000300)
+    case.read(model.ADDRESS_IRQ_ENABLE, 0)
+    case.write(model.ADDRESS_IRQ_ENABLE, 0x3)
+
+    # FRAME_ERROR from a single beat that is also a boundary
+    case.write(model.ADDRESS_CTRL, ctrl(2))
+    offsets = [Offset(21.3, -4.1)]
+    estimates = channel_set("registers-0", offsets)
+    stream = set_beats(estimates, 0, 2)
+    case.beat(*with_side(stream[0], point=1, last=1))
+    case.read(model.ADDRESS_STATUS, model.STATUS_DISCARDING)
+    case.read(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR)
+    case.read(model.ADDRESS_DROP_COUNT, 1)
+    case.write(model.ADDRESS_DROP_COUNT, 0)
+    case.read(model.ADDRESS_DROP_COUNT, 1)
+    case.write(model.ADDRESS_IRQ_STATUS, 0)
+    case.read(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR)
+
+    # SET_OPEN, SET_DONE and SET_COUNT
+    middle = position(2, 1, 1, 0)
+    case.beats(stream[:middle])
+    case.read(model.ADDRESS_STATUS, model.STATUS_SET_OPEN)
+    case.send_set(estimates, 0, offsets, stream[middle:])
+    case.wait()
+    case.read(model.ADDRESS_STATUS, 0)
+    case.read(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR | model.SET_DONE)
+    case.read(model.ADDRESS_SET_COUNT, 1)
+    case.write(model.ADDRESS_SET_COUNT, 0)
+    case.read(model.ADDRESS_SET_COUNT, 1)
+    case.write(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR)
+    case.read(model.ADDRESS_IRQ_STATUS, model.SET_DONE)
+    case.write(model.ADDRESS_IRQ_STATUS, model.SET_DONE)
+    case.read(model.ADDRESS_IRQ_STATUS, 0)
+
+
+CASES = {
+    "workload": case_workload,
+    "points": case_points,
+    "carriers": case_carriers,
+    "edges": case_edges,
+    "framing": case_framing,
+    "core_reset": case_core_reset,
+    "reg_reset": case_reg_reset,
+    "registers": case_registers,
+}
+
+
+# ------------------------------------------------------------
+# Replay of written cases
+# ------------------------------------------------------------
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def replay(name, directory, lanes, trace=False):
+    estimator = model.Estimator(lanes)
+    problems = []
+
+    for number, value in enumerate(read_hex(directory / f"{name}.stim"), start=1):
+        code = value >> 72
+        operand = value & ((1 << 72) - 1)
+        if code == BEAT:
+            estimator.beat(operand >> 64, operand & ((1 << 64) - 1))
+        elif code == WRITE:
+            estimator.write((operand >> 32) & 0xFF, operand & 0xFFFFFFFF)
+        elif code == READ:
+            address = (operand >> 32) & 0xFF
+            value = estimator.read(address)
+            if value != operand & 0xFFFFFFFF:
+                problems.append(f"line {number}: read {address:#04x} gives {value:#010x}")
+        elif code == WAIT:
+            if len(estimator.reports) < operand & 0xFFFFFFFF:
+                problems.append(f"line {number}: WAIT for more words than the model sends")
+        elif code == CORE_RESET:
+            estimator.core_reset()
+        elif code == REG_RESET:
+            estimator.reg_reset()
+        elif code == END:
+            break
+        else:
+            problems.append(f"line {number}: unknown operation {code:#04x}")
+
+    expected = read_hex(directory / f"{name}.rpt")
+    if expected[1:] != estimator.reports or expected[0] != len(expected) - 1:
+        problems.append("report words differ from the model")
+
+    if trace:
+        for index, result in enumerate(estimator.sets):
+            record = result.record
+            print(f"{name} set {index}: carrier {record.carrier}, points {record.points}, "
+                  f"kt {record.time_shift}, kf {record.freq_shift}")
+            for o, exponents in enumerate(result.measured.exponents):
+                print(f"  occasion {o} exponents {exponents}")
+            for pair, (measured, word) in enumerate(zip(result.measured.measurements, result.words), 1):
+                print(f"  pair {pair}: d {measured.peak_delay:3d} f {measured.peak_frequency:2d} "
+                      f"t {measured.time:5d} fr {measured.freq:4d} quality {measured.quality:3d} "
+                      f"flat {int(measured.flat)} word {word:08x}")
+    return problems
+
+
+# ------------------------------------------------------------
+# Case list
+# ------------------------------------------------------------
+
+def write_readme(directory, sizes):
+    rows = [("Case", "Operations", "Beats", "Sets", "Words")]
+    rows += [(size["name"], str(size["operations"]), str(size["beats"]),
+              str(size["sets"]), str(size["words"])) for size in sizes]
+    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    table = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    table += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    table.append(rule)
+
+    title = "TFOE testbench cases"
+    text = [
+        ".. " + "=" * 60,
+        ".. README.rst : generated testbench cases",
+        ".. " + "=" * 60,
+        "",
+        "=" * len(title),
+        title,
+        "=" * len(title),
+        "",
+        "1. Generation",
+        "=============",
+        "",
+        "Every file in this folder is written by ``" + COMMAND + "``, run from",
+        "the repository root. Each case is run through ``model/tfoe_model.py`` as it",
+        "is written, and the generator stops when a set does not peak where its channel",
+        "places it. The format is that of the verification plan (section 2), and the",
+        "``backpressure`` run reads the ``workload`` case. The following command",
+        "replays the files through the model and reports any difference::",
+        "",
+        "    " + COMMAND + " --check",
+        "",
+        "2. Cases",
+        "========",
+        "",
+        "The size of each case is listed below. Sets counts the sets that are reported,",
+        "and Words the expected report words.",
+        "",
+        *table,
+        "",
+    ]
+    (directory / "README.rst").write_text("\n".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the TFOE testbench cases.")
+    parser.add_argument("--out", type=Path, default=CASE_DIRECTORY)
+    parser.add_argument("--lanes", type=int, default=model.LANES)
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--check", action="store_true", help="replay the written cases")
+    parser.add_argument("--trace", action="store_true", help="print every set while replaying")
+    arguments = parser.parse_args()
+    names = arguments.case or list(CASES)
+
+    if arguments.check:
+        failed = 0
+        for name in names:
+            problems = replay(name, arguments.out, arguments.lanes, arguments.trace)
+            print(f"{name}: {'FAIL' if problems else 'ok'}")
+            for problem in problems:
+                print("  " + problem)
+            failed += bool(problems)
+        return 1 if failed else 0
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    sizes = []
+    for name in names:
+        start = time.time()
+        case = Case(name, arguments.lanes)
+        CASES[name](case)
+        size = case.finish(arguments.out)
+        sizes.append(size)
+        print(f"{name}: {size['operations']} operations, {size['beats']} beats, "
+              f"{size['words']} words, {time.time() - start:.1f} s")
+    if not arguments.case:
+        write_readme(arguments.out, sizes)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
