@@ -133,8 +133,9 @@ SET_COUNT   15:0     COUNT        sets whose last report word entered the FIFO, 
 DROP_COUNT  15:0     COUNT        framing errors, saturating at 0xFFFF
 ==========  =======  ===========  ================================================================
 
-``reg_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit, synchronized to
-``reg_clk``.
+``reg_irq`` is 1 while any IRQ_STATUS bit whose IRQ_ENABLE bit is 1 is set.
+It is synchronized to ``reg_clk`` and follows the registers within four
+``reg_clk`` cycles.
 
 3. Requests that meet
 =====================
