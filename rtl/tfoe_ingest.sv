@@ -310,8 +310,10 @@ module tfoe_ingest
     end else begin
       occasion_done <= occasion_closed;
       done_occasion <= closed_occasion;
-      if (point_closed) begin
-        exponents[EXPONENT_W*closed_point +: EXPONENT_W] <= leading_zeros(point_bits);
+      for (int point = 0; point < MAX_POINTS; point++) begin
+        if (point_closed && closed_point == 2'(point)) begin
+          exponents[EXPONENT_W*point +: EXPONENT_W] <= leading_zeros(point_bits);
+        end
       end
     end
   end

@@ -47,7 +47,7 @@ package tfoe_pkg;
     logic [2:0]        triplet;
     bits = {coefficient, 1'b0};
     for (int j = 0; j < DIGITS; j++) begin
-      triplet              = bits[2*j +: 3];
+      triplet             = bits[2*j +: 3];
       booth_digits[3*j]   = triplet[1] ^ triplet[0];
       booth_digits[3*j+1] = (triplet == 3'b011) | (triplet == 3'b100);
       booth_digits[3*j+2] = triplet[2] & ~(triplet[1] & triplet[0]);
@@ -57,14 +57,16 @@ package tfoe_pkg;
   // One row per digit, negated rows in ones' complement, and a last row of their +1 corrections
   function automatic logic [(DIGITS+1)*ROW_W-1:0] booth_rows(input logic signed [OPERAND_W-1:0] operand,
                                                              input logic [3*DIGITS-1:0]       digits);
+    logic [ROW_W-1:0] single;
     logic [ROW_W-1:0] magnitude;
     logic [ROW_W-1:0] correction;
+    single     = ROW_W'(operand);
     booth_rows = '0;
     correction = '0;
     for (int j = 0; j < DIGITS; j++) begin
-      magnitude                     = digits[3*j] ? ROW_W'(operand) : digits[3*j+1] ? ROW_W'(operand) <<< 1 : '0;
-      booth_rows[ROW_W*j +: ROW_W]  = (digits[3*j+2] ? ~magnitude : magnitude) << (2 * j);
-      correction[2*j]               = digits[3*j+2];
+      magnitude                    = digits[3*j] ? single : digits[3*j+1] ? single << 1 : '0;
+      booth_rows[ROW_W*j +: ROW_W] = (digits[3*j+2] ? ~magnitude : magnitude) << (2 * j);
+      correction[2*j]              = digits[3*j+2];
     end
     booth_rows[ROW_W*DIGITS +: ROW_W] = correction;
   endfunction
