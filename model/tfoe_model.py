@@ -11,7 +11,7 @@ import numpy as np
 # Sizes
 # ------------------------------------------------------------
 
-LANES = 8
+LANES = 7
 HYPOTHESES = 128
 FREQUENCIES = 16
 OCCASIONS = 4

@@ -5,7 +5,7 @@
 package tfoe_pkg;
 
   // Array size
-  parameter int LANES       = 8;
+  parameter int LANES       = 7;
   parameter int HYPOTHESES  = 128;
   parameter int PASSES      = (HYPOTHESES + LANES - 1) / LANES;
   parameter int GROUP_LANES = 4;

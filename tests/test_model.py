@@ -421,7 +421,7 @@ def test_read_only_and_unmapped_writes():
     for address in (model.ADDRESS_ID, model.ADDRESS_STATUS, model.ADDRESS_SET_COUNT,
                     model.ADDRESS_DROP_COUNT, 0x08, 0x81, 0x85):
         estimator.write(address, 0xFFFFFFFF)
-    assert [estimator.read(address) for address in range(8)] == [0x54460108, 0x422, 0, 0, 0, 1, 0, 0]
+    assert [estimator.read(address) for address in range(8)] == [0x54460100 | estimator.lanes, 0x422, 0, 0, 0, 1, 0, 0]
 
 
 def test_irq_status_write_one_to_clear():
@@ -473,7 +473,7 @@ def test_clear_and_core_reset():
     estimator.write(model.ADDRESS_IRQ_ENABLE, 0)
     estimator.core_reset()
     assert estimator.record is None and not estimator.discarding
-    assert [estimator.read(address) for address in range(8)] == [0x54460108, 0x422, 0, 0, 0, 1, 0, 0]
+    assert [estimator.read(address) for address in range(8)] == [0x54460100 | estimator.lanes, 0x422, 0, 0, 0, 1, 0, 0]
     assert len(estimator.reports) == 1
     estimator.beat(*gen_cases.set_beats(estimates, 1, 2)[0])
     assert estimator.record.points == 4 and estimator.drop_count == 0
