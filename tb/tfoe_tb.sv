@@ -805,7 +805,7 @@ module tfoe_tb;
         measure   = 1'b1;
       end
       "backpressure": begin
-        case_name = "workload";
+        case_name = "carriers";
         full_rate = 1'b1;
         stalls    = 1'b1;
       end
