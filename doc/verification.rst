@@ -58,7 +58,7 @@ report of a completed set is received before it. REG_RESET changes no report.
 
 The testbench has the runs listed below, selected by ``+test=NAME``. Each run
 reads the case of its name, except ``backpressure``, which reads
-``carriers`` because its report words differ more from one another.
+``points`` because its sets give one, two and three report words.
 
 ==============  ====================================================================================
 Run             Content
@@ -74,7 +74,8 @@ edges           full-scale estimates of (-32768, -32768) (R5); an all-zero pair 
                 d = 0 and d = 127; COMMAND.CLEAR
 framing         each kind of framing error, a missing ``last`` on a set's final beat and
                 resynchronization (R8); IRQ_STATUS, IRQ_ENABLE and DROP_COUNT
-backpressure    the carriers case at full rate with ``rpt_ready`` held low for long periods
+backpressure    the points case at full rate with ``rpt_ready`` held low until the report FIFO is
+                full, then for long random periods
 core_reset      core reset in mid-traffic with a set starting and a register access in the first
                 cycle after it (R7, R8, R9); a reset while ``est_valid`` is low and the ingest
                 clock gate is closed

@@ -51,7 +51,7 @@ module tfoe_tb;
   localparam longint LATENCY_MARGIN     = 6500;
 
   localparam longint FIRST_STALL_TAIL = 60000;
-  localparam longint FIRST_STALL_MAX  = 200000;
+  localparam longint FIRST_STALL_MAX  = 400000;
   localparam int     STALL_MIN        = 20000;
   localparam int     STALL_SPAN       = 40000;
 
@@ -388,7 +388,7 @@ module tfoe_tb;
     offered_before     = 1'b0;
   end
 
-  // The first stall holds the sink until the next set has closed and its
+  // The first stall holds the sink until two more sets have closed and their
   // words are due, so the report FIFO fills and the combiner must wait.
   always @(negedge core_clk) begin : report_sink
     int stall_length;
@@ -399,7 +399,7 @@ module tfoe_tb;
       rpt_ready <= $urandom_range(3) != 0;
     else if (first_stall_active) begin
       rpt_ready <= 1'b0;
-      if ((sets_closed > stall_mark && cycle - last_final_cycle >= FIRST_STALL_TAIL)
+      if ((sets_closed > stall_mark + 1 && cycle - last_final_cycle >= FIRST_STALL_TAIL)
           || cycle - stall_start >= FIRST_STALL_MAX) begin
         first_stall_active <= 1'b0;
         first_stall_done   <= 1'b1;
@@ -805,7 +805,7 @@ module tfoe_tb;
         measure   = 1'b1;
       end
       "backpressure": begin
-        case_name = "carriers";
+        case_name = "points";
         full_rate = 1'b1;
         stalls    = 1'b1;
       end
