@@ -88,7 +88,9 @@ An access is a four-phase handshake on ``reg_clk``:
 
 The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the
 rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four
-``reg_clk`` cycles to be acknowledged and two more to complete. While the core
+``reg_clk`` cycles to be acknowledged, and ``reg_ack`` falls about four cycles
+after ``reg_req``. Each reset pin must stay low for at least three cycles of
+its clock. While the core
 is in reset, a request is not acknowledged. It is executed once after the core
 leaves reset, on the registers' reset values. While the register port is in
 reset, ``reg_ack`` is low and requests are ignored. A request that is high when
@@ -157,8 +159,9 @@ COMMAND.CLEAR during a set                      states updated later in the set 
                                                 measurement
 Register access during a core reset             not acknowledged until the core leaves reset; executed once
                                                 afterwards, on the reset values
-Register-port reset during an access            ``reg_ack`` falls with the pin; a write that the core has
-                                                started completes intact, one it has not started is not made
+Register-port reset during an access            ``reg_ack`` falls with the pin; a request registered before
+                                                the pin fell can still be executed, intact, for about 11 ns;
+                                                a request still high when the reset ends is executed again
 Core reset during an accepted beat or report    the transfer in the cycle where the pin falls does not complete;
                                                 the set in flight and the FIFO are dropped
 Read of SET_COUNT or DROP_COUNT while it        the old or the new value

@@ -359,7 +359,10 @@ variation, and the SRAMs' typical-only views take a 10% derate.
 6.2 Resets
 ----------
 
-Each domain has its own reset pin. ``tfoe_reset_sync`` asserts its output with
+Each domain has its own reset pin, which must stay low for at least three
+cycles of its clock (2.7 ns for ``core_rst_n``, 12.2 ns for ``reg_rst_n``). A
+shorter pulse can reopen a port gate before the internal reset has cleared the
+registered handshake behind it. ``tfoe_reset_sync`` asserts its output with
 the pin and releases it on the second clock edge after the pin rises. Its flops
 are the only flops with an asynchronous reset and stay out of the scan chains.
 In ``test_mode`` the pin bypasses the synchronizer. The synchronizer's output
