@@ -27,6 +27,14 @@ sdc  = ["constraints/shift.sdc"]
 # Scan
 # --------------------------------------------------------------
 
+# The specification gives the scan ports no functional budget; they are
+# held to the report port's 450 ps on their chain's clock.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
