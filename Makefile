@@ -1,0 +1,121 @@
+# ==============================================================
+# Makefile : tfoe implementation flow
+# ==============================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+NUM_CORES := 8
+BUILD     := build/tfoe
+
+# Die side in um, set by the 50% rule on the scan netlist.
+W ?= 207.36
+export W
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# The placed layout picture is drawn without a display.
+export QT_QPA_PLATFORM := offscreen
+
+STAGE_TCL := flow/scripts/libraries.tcl flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: synth scan floorplan global-place place ci-flow early \
+        check-floorplan check-floorplan-fault
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+
+# The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no
+# scan twin, is barred from the command line.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=flow/config.mk \
+        NUM_CORES=$(NUM_CORES) \
+        WORK_HOME=$(BUILD)/synth \
+        RESULTS_DIR=$(BUILD)/synth \
+        LOG_DIR=$(BUILD)/synth/logs \
+        REPORTS_DIR=$(BUILD)/synth/reports \
+        OBJECTS_DIR=$(BUILD)/synth/objects \
+        DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+synth: $(BUILD)/synth/1_synth.odb
+
+$(BUILD)/synth/1_synth.odb: $(RTL_FILES) design.json flow/config.mk
+	rm -rf $(BUILD)/synth
+	TMPDIR=/tmp $(ORFS) synth
+	cp $(BUILD)/synth/1_2_yosys.v $(BUILD)/synth/1_synth.v
+	$(OPENROAD) flow/scripts/unit_cells.tcl | tee $(BUILD)/synth/unit_cells.log
+
+# --------------------------------------------------------------
+# Scan insertion
+# --------------------------------------------------------------
+
+scan: $(BUILD)/scan/tfoe_scan.odb
+
+$(BUILD)/scan/tfoe_scan.odb: $(BUILD)/synth/1_synth.odb flow/scripts/scan.tcl $(STAGE_TCL)
+	mkdir -p $(BUILD)/scan
+	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+
+floorplan: $(BUILD)/floorplan/tfoe_floorplan.odb
+
+$(BUILD)/floorplan/tfoe_floorplan.odb: $(BUILD)/scan/tfoe_scan.odb flow/scripts/floorplan.tcl $(STAGE_TCL) \
+                                       $(BUILD)/floorplan/side
+	mkdir -p $(BUILD)/floorplan
+	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
+
+# The die side is a make variable, so its value is kept in a file
+# that changes only when W does.
+$(BUILD)/floorplan/side: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(W) | cmp -s - $@ || echo $(W) > $@
+
+# --------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------
+
+global-place: $(BUILD)/place/tfoe_global.odb
+
+$(BUILD)/place/tfoe_global.odb: $(BUILD)/floorplan/tfoe_floorplan.odb flow/scripts/global_place.tcl $(STAGE_TCL) \
+                                constraints/func.sdc
+	mkdir -p $(BUILD)/place
+	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(BUILD)/place/global_place.log
+
+place: $(BUILD)/place/tfoe_place.odb
+
+$(BUILD)/place/tfoe_place.odb: $(BUILD)/place/tfoe_global.odb flow/scripts/place.tcl flow/scripts/layout_image.tcl \
+                               $(STAGE_TCL) constraints/func.sdc
+	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/place/place.log
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+
+ci-flow: global-place
+	CHECK_DB=$(BUILD)/place/tfoe_global.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# A copy of the placed database with a snapshot bank turned R180 and
+# est_valid moved to the north edge must fail on both counts.
+check-floorplan-fault: place
+	$(OPENROAD) flow/scripts/floorplan_fault.tcl
+	! CHECK_DB=build/flow/fault/tfoe_fault.odb $(OPENROAD) scripts/check_floorplan.tcl | tee build/flow/fault/check.log
+	grep -q "is R180" build/flow/fault/check.log
+	grep -q "est_valid at .* is off the west span" build/flow/fault/check.log
+
+early: place
+	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_place.odb --out build/signoff/early
+
+FORCE:

@@ -1,0 +1,277 @@
+# ==============================================================
+# cts.tcl : clock trees and post-tree timing repair
+# ==============================================================
+
+set build build/tfoe
+if {[info exists ::env(BUILD)]} { set build $::env(BUILD) }
+file mkdir $build/cts
+
+read_db $build/place/tfoe_place.odb
+
+# --------------------------------------------------------------
+# Libraries and constraints
+# --------------------------------------------------------------
+
+# Setup is repaired at SS, hold at SS and FF. The SRAMs have a typical
+# view only, which both corners read.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+source $platform_dir/liberty_suppressions.tcl
+
+define_corners ss ff
+foreach {corner suffix} {ss SS ff FF} {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeram7_256x34.lib
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Clock nets are estimated on M5, where the tree is routed. The
+# platform's clock wire is 51 ohm/um against 19 on M5.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+source flow/scripts/read_constraints.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# --------------------------------------------------------------
+# SRAM clock gates
+# --------------------------------------------------------------
+
+# Each SRAM is clocked through its own ICG. The builder would put those
+# gates on a macro tree of their own, so they are taken off the clock
+# before the tree is built and hung on the register tree afterwards.
+# The wrappers' ICGx1 took 155 ps at SS to drive an SRAM clock pin, so
+# these gates are sized up to ICGx5.
+set sram_gates {}
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster $sram_gate_master
+  lappend sram_gates [list $gate $inst]
+}
+puts "SRAM clock gates taken off the tree: [llength $sram_gates]"
+
+# --------------------------------------------------------------
+# Clock tree synthesis
+# --------------------------------------------------------------
+
+# Dummy loads are left out, because with two corners loaded the builder
+# looks up the dummy cell in the FF library and stops on CTS-0118.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# SRAM clock pins on the register tree
+# --------------------------------------------------------------
+
+# The ungated core tree is every net reached from the port through
+# buffers alone. Its drivers are the places where an SRAM gate can hang.
+set tree_drivers {}
+set pending [list [$block findNet core_clk]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend tree_drivers $inst
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+
+set register_arrival [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  dict set register_arrival [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc distance {inst_a inst_b} {
+  set a [$inst_a getBBox]
+  set b [$inst_b getBBox]
+  return [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2 +
+                abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2}]
+}
+
+# The SRAM clock pin is meant to lead the mean clock arrival of the
+# registers that drive its inputs by 60 ps, which covers the SRAM's
+# 55 ps derated hold. Each tap is scored by its arrival error plus
+# 0.1 ps for every um of new clock wire. The delay from tap to SRAM
+# pin is guessed first, then measured and the choice made twice more.
+set sram_lead 60.0
+set hang_delay [dict create]
+foreach entry $sram_gates {
+  lassign $entry gate ram
+  dict set hang_delay [$gate getName] 60.0
+}
+
+proc driver_mean {ram} {
+  set arrivals {}
+  set inputs [get_pins -of_objects [get_cells [$ram getName]] -filter "direction == input"]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::register_arrival $name]} { lappend arrivals [dict get $::register_arrival $name] }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+set tap_arrival [dict create]
+foreach driver $tree_drivers {
+  dict set tap_arrival [$driver getName] [pin_arrival $driver Y]
+}
+
+set best_error [dict create]
+set best_tap   [dict create]
+foreach pass {1 2 3} {
+  foreach entry $sram_gates {
+    lassign $entry gate ram
+    set target [expr {[driver_mean $ram] - $sram_lead - [dict get $hang_delay [$gate getName]]}]
+    set best ""
+    set best_score 1e9
+    foreach driver $tree_drivers {
+      set error [expr {abs([dict get $tap_arrival [$driver getName]] - $target)}]
+      set score [expr {$error + 0.1 * [distance $driver $gate] / double($dbu)}]
+      if {$score < $best_score} {
+        set best $driver
+        set best_score $score
+      }
+    }
+    set clock_iterm [$gate findITerm CLK]
+    if {[$clock_iterm getNet] ne "NULL"} { $clock_iterm disconnect }
+    $clock_iterm connect [[$best findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_gates {
+    lassign $entry gate ram
+    set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
+    set clock_arrival [pin_arrival $ram clk]
+    dict set hang_delay [$gate getName] [expr {$clock_arrival - [pin_arrival [$tap getInst] Y]}]
+    set error [expr {abs([driver_mean $ram] - $clock_arrival - $sram_lead)}]
+    if {![dict exists $best_error [$gate getName]] || $error < [dict get $best_error [$gate getName]]} {
+      dict set best_error [$gate getName] $error
+      dict set best_tap [$gate getName] [$tap getInst]
+    }
+  }
+}
+
+# The passes can swing between two taps, so each gate ends on the tap
+# that came closest to the lead.
+foreach entry $sram_gates {
+  lassign $entry gate ram
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect [[[dict get $best_tap [$gate getName]] findITerm Y] getNet]
+}
+estimate_parasitics -placement
+
+puts [format "%-48s %10s %10s %8s" "SRAM" "Clock ps" "Drivers ps" "Lead ps"]
+foreach entry $sram_gates {
+  lassign $entry gate ram
+  set clock_arrival [pin_arrival $ram clk]
+  set mean [driver_mean $ram]
+  puts [format "%-48s %10.1f %10.1f %8.1f" [$ram getName] $clock_arrival $mean [expr {$mean - $clock_arrival}]]
+}
+
+# --------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which exists
+# only now, so the SDC is read again.
+set ::clock_tree_built 1
+source flow/scripts/read_constraints.tcl
+
+# Scan controls stay free during repair, so that shift paths get hold
+# repair too. The reports put functional mode back.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------
+
+# A hold margin of 10 ps covers the move from placement estimates to
+# extracted wires at FF.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# --------------------------------------------------------------
+# Detailed placement
+# --------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+source flow/scripts/check_supplies.tcl
+
+estimate_parasitics -placement
+write_db $build/cts/tfoe_cts.odb
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+set reports $build/cts
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
+report_clock_skew -setup -scenes ss -digits 1 > $reports/clock_skew.rpt
+
+proc corner_slack {scene min_max} {
+  set worst 1e9
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  return [list $worst $total]
+}
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+
+set summary [open $reports/cts.rpt w]
+foreach {scene min_max label} {ss max "Setup at SS" ss min "Hold at SS" ff min "Hold at FF"} {
+  lassign [corner_slack $scene $min_max] worst total
+  puts $summary [format "%-12s worst %8.1f ps   total %10.1f ps" $label $worst $total]
+}
+puts $summary [format "Cells        %8d" $cells]
+puts $summary [format "SLVT share   %8.1f %%" [expr {100.0 * $slvt / $cells}]]
+close $summary
+puts [exec cat $reports/cts.rpt]

@@ -1,0 +1,19 @@
+# ==============================================================
+# read_constraints.tcl : functional SDC with a check on every name
+# ==============================================================
+
+# The reset pins have no input delay, since a set_max_delay bounds
+# them, so check_setup leaves out its input delay test.
+utl::teeStringBegin
+read_sdc constraints/func.sdc
+check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set constraint_log [utl::teeStringEnd]
+
+# A name that matches nothing is only a warning to the timer, and an
+# unconstrained endpoint only a line of check_setup. Both stop the flow.
+set constraint_faults [regexp -all -line -inline {^.*(?:not found|There are \d+).*$} $constraint_log]
+if {[llength $constraint_faults] > 0} {
+  puts "ERROR: the constraints do not hold the netlist"
+  foreach line $constraint_faults { puts "  $line" }
+  exit 1
+}

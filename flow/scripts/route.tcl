@@ -1,0 +1,166 @@
+# ==============================================================
+# route.tcl : global route, antennas and detailed route
+# ==============================================================
+
+set build build/tfoe
+if {[info exists ::env(BUILD)]} { set build $::env(BUILD) }
+file mkdir $build/route
+set reports $build/route
+
+read_db $build/cts/tfoe_cts.odb
+
+# --------------------------------------------------------------
+# Libraries and constraints
+# --------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+source $platform_dir/liberty_suppressions.tcl
+
+define_corners ss ff
+foreach {corner suffix} {ss SS ff FF} {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeram7_256x34.lib
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+source $platform_dir/setRC.tcl
+
+set ::clock_tree_built 1
+source flow/scripts/read_constraints.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set block [ord::get_db_block]
+
+proc corner_slack {scene min_max} {
+  set worst 1e9
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  return [list $worst $total]
+}
+
+proc timing_summary {title} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  set lines [list $title]
+  foreach {scene min_max label} {ss max "Setup at SS" ss min "Hold at SS" ff min "Hold at FF"} {
+    lassign [corner_slack $scene $min_max] worst total
+    lappend lines [format "  %-12s worst %8.1f ps   total %10.1f ps" $label $worst $total]
+  }
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  return [join $lines \n]
+}
+
+# --------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------
+
+# M1 holds the cell pins and rails and is reached by pin access only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set summary [list [timing_summary "Global route"]]
+
+# --------------------------------------------------------------
+# Repair on global route wires
+# --------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_connect
+source flow/scripts/check_supplies.tcl
+
+estimate_parasitics -global_routing
+lappend summary [timing_summary "Global route after repair"]
+
+# --------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules and the library no
+# diode, so a violation here can only be repaired by layer jumpers.
+set antenna_count [check_antennas -report_file $reports/antennas_global.rpt]
+if {$antenna_count > 0} {
+  repair_antennas -jumper_only -iterations 5
+  set antenna_count [check_antennas -report_file $reports/antennas_global.rpt]
+}
+lappend summary "Antenna violations after global route: $antenna_count"
+
+write_db $build/route/tfoe_global_route.odb
+write_guides $build/route/route.guide
+
+# --------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------
+
+detailed_route \
+  -output_drc $reports/route_drc.rpt \
+  -output_maze $reports/maze.log \
+  -drc_report_iter_step 10 \
+  -or_seed 42 \
+  -verbose 1
+
+set antenna_count [check_antennas -report_file $reports/antennas_detailed.rpt]
+lappend summary "Antenna violations after detailed route: $antenna_count"
+
+# The database and DEF are written ahead of extraction, which drops
+# the router's patches.
+write_db $build/route/tfoe_route.odb
+write_def $build/route/tfoe_route.def
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set handle [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+lappend summary "Router violations: $violations"
+
+# --------------------------------------------------------------
+# Extracted timing
+# --------------------------------------------------------------
+
+# One SPEF serves both corners, since the platform has one set of
+# extraction rules. It is read for each corner, because a single read
+# left the FF corner on the estimates.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/route/tfoe_route.spef
+read_spef -corner ss $build/route/tfoe_route.spef
+read_spef -corner ff $build/route/tfoe_route.spef
+lappend summary [timing_summary "Detailed route, extracted"]
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
+
+set handle [open $reports/route.rpt w]
+puts $handle [join $summary \n]
+close $handle
+puts [join $summary \n]
+
+if {$violations > 0 || $antenna_count > 0} {
+  puts "ERROR: $violations router violations and $antenna_count antenna violations are left"
+  exit 1
+}
