@@ -25,7 +25,8 @@ STAGE_TCL := flow/scripts/libraries.tcl flow/scripts/read_constraints.tcl flow/s
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: synth scan floorplan global-place place ci-flow early \
-        check-floorplan check-floorplan-fault
+        check-floorplan check-floorplan-fault test test-function test-early \
+        test-checks scan-shift scan-shift-fault four-state four-state-fault
 
 # --------------------------------------------------------------
 # Synthesis
@@ -117,5 +118,49 @@ check-floorplan-fault: place
 
 early: place
 	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_place.odb --out build/signoff/early
+
+# --------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------
+
+scan-shift: scan
+	python3 scripts/scan_shift.py
+
+# Chain 7 loses one flop in the broken copy and must fail alone.
+scan-shift-fault: scan
+	mkdir -p build/checks/scan/fault
+	! python3 scripts/scan_shift.py --fault | tee build/checks/scan/fault/check.log
+	grep -q "^chain  7 .* FAIL" build/checks/scan/fault/check.log
+	test $$(grep -c " PASS$$" build/checks/scan/fault/check.log) -eq 15
+
+four-state: $(RTL_FILES) tb/four_state_tb.sv
+	scripts/four_state.sh
+
+four-state-fault: $(RTL_FILES) tb/four_state_tb.sv
+	mkdir -p build/checks/four_state/fault
+	! scripts/four_state.sh --fault | tee build/checks/four_state/fault/check.log
+	grep -q "rpt_valid=x" build/checks/four_state/fault/check.log
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+# The function checks and the flow run side by side: 6 threads for the
+# simulations, 8 for the flow.
+test:
+	$(MAKE) -j2 test-function ci-flow
+	$(MAKE) test-early test-checks
+
+test-function:
+	python3 -m pytest -q tests
+	signoff run signoff/tfoe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
+
+test-early: ci-flow
+	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_global.odb --out build/signoff/ci-early
+
+test-checks: ci-flow
+	$(MAKE) four-state four-state-fault scan-shift scan-shift-fault check-floorplan-fault
+
+-include flow/stages.mk
 
 FORCE:
