@@ -419,6 +419,13 @@ notch, 0.895 W^2, and W is set so that the standard-cell area of the
 scan-inserted netlist plus the macro area is 50% of it. The macros are
 8 x 702 um^2 and 8 x 375 um^2, 8,617 um^2 together.
 
+The first synthesis at ``LANES`` = 7 gives 10,612 um^2 of standard cells in
+the scan-inserted netlist. With 182.7 um^2 of taps and the macros, the 50%
+rule gives W = 207.30 um, which is rounded up to 207.36 um, a multiple of the
+row height. The notch is then 62.21 um by 72.63 um, the notched core
+38,483 um^2, and the utilization at the floorplan 50.4%. The reduced outline
+moves the east edge to 199.07 um.
+
 The regions of the first floorplan are listed below with x from the west edge
 and y from the south edge, as fractions of W.
 

@@ -37,8 +37,9 @@ Code  Name         Operand                                              Action
 04    WAIT         bits 31:0 report count                               wait until that many report words (counted from
                                                                         the start of the case) have arrived, then 64
                                                                         core_clk cycles more
-05    CORE_RESET   bits 15:0 cycles                                     hold core_rst_n low for that many core_clk cycles
-                                                                        while the next beat is offered, then offer the
+05    CORE_RESET   bits 15:0 cycles, bit 16 idle                        hold core_rst_n low for that many core_clk cycles
+                                                                        while the next beat is offered (with idle set, no
+                                                                        beat is offered during the reset), then offer the
                                                                         next beat and start any next register access in
                                                                         the first cycle after the release
 06    REG_RESET    bits 15:0 cycles                                     hold reg_rst_n low for that many reg_clk cycles

@@ -219,11 +219,11 @@ class Case:
         self.waited = len(self.model.reports)
         self.lines.append(operation(WAIT, self.waited))
 
-    def core_reset(self, cycles):
+    def core_reset(self, cycles, idle=False):
         if self.pending:
             self.wait()
         self.model.core_reset()
-        self.lines.append(operation(CORE_RESET, cycles))
+        self.lines.append(operation(CORE_RESET, (int(idle) << 16) | cycles))
 
     def reg_reset(self, cycles):
         self.model.reg_reset()
@@ -511,6 +511,19 @@ def case_core_reset(case):
     case.read(model.ADDRESS_CTRL, model.CTRL_RESET)
     case.write(model.ADDRESS_CTRL, ctrl(2, time_shift=4, freq_shift=3))
     case.read(model.ADDRESS_CTRL, ctrl(2, time_shift=4, freq_shift=3))
+
+    # Reset in mid-point with the source idle, so the ingest clock gate is
+    # closed when the reset arrives, then a two-point set
+    offsets = [Offset(6.6, -1.4)]
+    estimates = channel_set("core_reset-3", offsets)
+    stream = set_beats(estimates, carrier, 2)
+    case.beats(stream[:position(2, 0, 1, 200)])
+    case.wait()
+    case.core_reset(8, idle=True)
+    case.write(model.ADDRESS_CTRL, ctrl(2))
+    case.send_set(estimates, carrier, offsets)
+    case.wait()
+    case.read(model.ADDRESS_DROP_COUNT, 0)
 
 
 # ------------------------------------------------------------

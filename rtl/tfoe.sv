@@ -180,7 +180,8 @@ module tfoe
   // ------------------------------------------------------------
 
   // These gates fall with the reset pins, ahead of the internal resets, so no transfer completes on
-  // the edge where a reset is applied. Each path is bounded by a set_max_delay.
+  // the edge where a reset is applied. The two core gates are bounded by a set_max_delay. The
+  // reg_ack gate is not, because its 1830 ps output budget exceeds the longest bound allowed.
   assign est_ready = est_ready_q & core_rst_sync_n;
   assign rpt_valid = rpt_valid_q & core_rst_sync_n;
   assign reg_ack   = reg_ack_q & reg_rst_sync_n;

@@ -673,16 +673,19 @@ module tfoe_tb;
   endtask
 
   // A beat that follows the reset is offered from the edge where the pin
-  // falls, and a register access that follows that beat starts beside it at
-  // the release. An access placed before the beat runs alone, because its
+  // falls, or from the release when the operation asks for an idle source,
+  // and a register access that follows that beat starts beside it at the
+  // release. An access placed before the beat runs alone, because its
   // result may depend on whether the beat was taken.
   task automatic run_core_reset(input int index, output int next_index);
     int cycles;
     int beat_index;
     int access_index;
     bit probe;
+    bit idle;
 
     cycles       = int'(stim[index][15:0]);
+    idle         = stim[index][16];
     beat_index   = -1;
     access_index = -1;
     if (opcode(index + 1) == OP_BEAT) begin
@@ -700,7 +703,7 @@ module tfoe_tb;
       next_core_fall();
 
     core_rst_n = 1'b0;
-    if (beat_index >= 0)
+    if (beat_index >= 0 && !idle)
       present_beat(beat_index);
     if (probe) begin
       register_busy = 1'b1;
@@ -712,6 +715,8 @@ module tfoe_tb;
     repeat (cycles) next_core_fall();
     core_rst_n = 1'b1;
     irq_enable = IRQ_ENABLE_RESET;
+    if (beat_index >= 0 && idle)
+      present_beat(beat_index);
 
     fork
       if (access_index >= 0)
