@@ -108,5 +108,5 @@ signoff: finish views
 	python3 scripts/scan_shift.py || status=1; \
 	scripts/four_state.sh || status=1; \
 	CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
-	CHECK_DB=$(BUILD)/cts/tfoe_cts.odb $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	CHECK_DB=$(BUILD)/route/tfoe_route.odb CHECK_SPEF=$(BUILD)/route/tfoe_route.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	exit $$status

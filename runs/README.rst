@@ -12,8 +12,10 @@ TFOE implementation
 Each run of the flow that was kept is listed below by its name. Slack
 is at SS with the SDC's derates and uncertainty on ideal clocks, hold
 slack is on ideal clocks, overflow is that of a global route after
-placement, and area is the placed cell and tap area. No run has been
-routed, so no DRC count exists yet.
+placement, and area is the placed cell and tap area. From cts-3 on, slack
+is on propagated clocks, hold is the worst of SS and FF, route-1's figures
+are on extracted parasitics from the flow's own timing, and signoff-1's are
+the sign-off command's (its hold figure is a removal check in shift mode).
 
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 Run          Netlist             Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um^2)
@@ -25,6 +27,9 @@ place-1      8 lanes, W 211.68   placement        +51.8      0         -        
 place-2      7 lanes, W 211.68   placement        +27.1      0         -          0         -      10,601
 place-3      7 lanes, W 207.36   placement        +44.2      0         +25.1      0         -      10,593
 place-4      7 lanes, W 207.36   placement        +38.2      0         +24.9      0         -      10,591
+cts-3        7 lanes, W 207.36   clock tree       +1.4       0         +7.2       -         -      -
+route-1      7 lanes, W 207.36   detailed route   +22.0      0         -2.6       0         0      10,652
+signoff-1    7 lanes, W 207.36   sign-off         -1.2       -4.2      -38.2      0         0      10,652
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:

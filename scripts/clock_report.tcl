@@ -23,7 +23,14 @@ source $platform_dir/setRC.tcl
 # The SDC propagates the clocks only once the tree is built.
 set clock_tree_built 1
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
+
+# Extracted wires when a SPEF is given, else placement estimates
+if {[info exists ::env(CHECK_SPEF)]} {
+  if {![file readable $::env(CHECK_SPEF)]} { give_up "cannot read $::env(CHECK_SPEF)" }
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # A clock pin's arrival includes the clock network even while the
 # clock is ideal, which the timed paths then ignore. An ideal clock is

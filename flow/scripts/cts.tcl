@@ -76,6 +76,9 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# The tree is legalized before any arrival is measured. Legalizing
+# it later moved the west port registers by 17 ps.
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -115,26 +118,64 @@ proc distance {inst_a inst_b} {
                 abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2}]
 }
 
+# Each facing pair of SRAMs gets one BUFx8 between its two gates, so
+# that the long wire from the tap ends on a buffer and not on the ICG
+# clock pins. Hung straight from a tap, those pins saw up to 150 ps of
+# slew at SS.
+set branches [dict create]
+foreach entry $sram_gates {
+  lassign $entry gate ram
+  if {![regexp {^(u_\w+)/g_bank\\?\[(\d+)\\?\]} [$gate getName] -> store bank]} {
+    puts "ERROR: no store and bank in [$gate getName]"
+    exit 1
+  }
+  dict lappend branches "${store}_pair[expr {$bank / 2}]" $entry
+}
+
+set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set branch_buffers {}
+foreach {name entries} $branches {
+  set buffer [odb::dbInst_create $block $branch_master ${name}_clock_buffer]
+  set net    [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach entry $entries {
+    lassign $entry gate ram
+    [$gate findITerm CLK] connect $net
+    set box [$gate getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $buffer setLocation [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
+  $buffer setPlacementStatus PLACED
+  lappend branch_buffers [list $buffer $entries]
+}
+
 # The SRAM clock pin is meant to lead the mean clock arrival of the
 # registers that drive its inputs by 60 ps, which covers the SRAM's
 # 55 ps derated hold. Each tap is scored by its arrival error plus
 # 0.1 ps for every um of new clock wire. The delay from tap to SRAM
 # pin is guessed first, then measured and the choice made twice more.
 set sram_lead 60.0
-set hang_delay [dict create]
-foreach entry $sram_gates {
-  lassign $entry gate ram
-  dict set hang_delay [$gate getName] 60.0
+
+proc driver_mean {rams} {
+  set arrivals {}
+  foreach ram $rams {
+    set inputs [get_pins -of_objects [get_cells [$ram getName]] -filter "direction == input"]
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $::register_arrival $name]} { lappend arrivals [dict get $::register_arrival $name] }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-proc driver_mean {ram} {
+proc clock_mean {rams} {
   set arrivals {}
-  set inputs [get_pins -of_objects [get_cells [$ram getName]] -filter "direction == input"]
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[get_property $pin is_port]} continue
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $::register_arrival $name]} { lappend arrivals [dict get $::register_arrival $name] }
-  }
+  foreach ram $rams { lappend arrivals [pin_arrival $ram clk] }
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
@@ -143,47 +184,55 @@ foreach driver $tree_drivers {
   dict set tap_arrival [$driver getName] [pin_arrival $driver Y]
 }
 
+set hang_delay [dict create]
 set best_error [dict create]
 set best_tap   [dict create]
+foreach branch $branch_buffers {
+  lassign $branch buffer entries
+  dict set hang_delay [$buffer getName] 90.0
+}
+
 foreach pass {1 2 3} {
-  foreach entry $sram_gates {
-    lassign $entry gate ram
-    set target [expr {[driver_mean $ram] - $sram_lead - [dict get $hang_delay [$gate getName]]}]
+  foreach branch $branch_buffers {
+    lassign $branch buffer entries
+    set rams [lmap entry $entries {lindex $entry 1}]
+    set target [expr {[driver_mean $rams] - $sram_lead - [dict get $hang_delay [$buffer getName]]}]
     set best ""
     set best_score 1e9
     foreach driver $tree_drivers {
       set error [expr {abs([dict get $tap_arrival [$driver getName]] - $target)}]
-      set score [expr {$error + 0.1 * [distance $driver $gate] / double($dbu)}]
+      set score [expr {$error + 0.1 * [distance $driver $buffer] / double($dbu)}]
       if {$score < $best_score} {
         set best $driver
         set best_score $score
       }
     }
-    set clock_iterm [$gate findITerm CLK]
-    if {[$clock_iterm getNet] ne "NULL"} { $clock_iterm disconnect }
-    $clock_iterm connect [[$best findITerm Y] getNet]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [[$best findITerm Y] getNet]
   }
   estimate_parasitics -placement
-  foreach entry $sram_gates {
-    lassign $entry gate ram
-    set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
-    set clock_arrival [pin_arrival $ram clk]
-    dict set hang_delay [$gate getName] [expr {$clock_arrival - [pin_arrival [$tap getInst] Y]}]
-    set error [expr {abs([driver_mean $ram] - $clock_arrival - $sram_lead)}]
-    if {![dict exists $best_error [$gate getName]] || $error < [dict get $best_error [$gate getName]]} {
-      dict set best_error [$gate getName] $error
-      dict set best_tap [$gate getName] [$tap getInst]
+  foreach branch $branch_buffers {
+    lassign $branch buffer entries
+    set rams [lmap entry $entries {lindex $entry 1}]
+    set tap [[[$buffer findITerm A] getNet] getFirstOutput]
+    set clock_arrival [clock_mean $rams]
+    dict set hang_delay [$buffer getName] [expr {$clock_arrival - [pin_arrival [$tap getInst] Y]}]
+    set error [expr {abs([driver_mean $rams] - $clock_arrival - $sram_lead)}]
+    if {![dict exists $best_error [$buffer getName]] || $error < [dict get $best_error [$buffer getName]]} {
+      dict set best_error [$buffer getName] $error
+      dict set best_tap [$buffer getName] [$tap getInst]
     }
   }
 }
 
-# The passes can swing between two taps, so each gate ends on the tap
+# The passes can swing between two taps, so each branch ends on the tap
 # that came closest to the lead.
-foreach entry $sram_gates {
-  lassign $entry gate ram
-  set clock_iterm [$gate findITerm CLK]
-  $clock_iterm disconnect
-  $clock_iterm connect [[[dict get $best_tap [$gate getName]] findITerm Y] getNet]
+foreach branch $branch_buffers {
+  lassign $branch buffer entries
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [[[dict get $best_tap [$buffer getName]] findITerm Y] getNet]
 }
 estimate_parasitics -placement
 
@@ -191,9 +240,63 @@ puts [format "%-48s %10s %10s %8s" "SRAM" "Clock ps" "Drivers ps" "Lead ps"]
 foreach entry $sram_gates {
   lassign $entry gate ram
   set clock_arrival [pin_arrival $ram clk]
-  set mean [driver_mean $ram]
+  set mean [driver_mean [list $ram]]
   puts [format "%-48s %10.1f %10.1f %8.1f" [$ram getName] $clock_arrival $mean [expr {$mean - $clock_arrival}]]
 }
+
+# --------------------------------------------------------------
+# West port branch
+# --------------------------------------------------------------
+
+# The ingest gate hangs from the first level of the builder's gate tree,
+# and the west port registers behind it came out up to 45 ps ahead of
+# the mean. BUFx8 stages go in front of the gate, at most two, until
+# the earliest of those registers is within 25 ps of the mean.
+set west_registers {}
+foreach inst [get_fanout -from [get_ports {est_valid est_data[*] est_side[*]}] -endpoints_only -only_cells -flat] {
+  lappend west_registers [get_full_name $inst]
+}
+foreach pin [get_fanin -to [get_ports est_ready] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} { lappend west_registers [get_full_name [get_cells -of_objects $pin]] }
+}
+
+proc west_lead {} {
+  set all {}
+  set west {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    if {[get_full_name [get_cells -of_objects $pin]] in $::west_registers} { lappend west $arrival }
+  }
+  return [expr {[tcl::mathop::+ {*}$all] / double([llength $all]) - [tcl::mathfunc::min {*}$west]}]
+}
+
+set ingest_gate [$block findInst u_ingest/u_gate/u_icg]
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+for {set stage 0} {$stage < 2} {incr stage} {
+  set lead [west_lead]
+  puts [format "Earliest west port register %.1f ps ahead of the mean" $lead]
+  if {$lead < 25.0} break
+
+  set gate_clock [$ingest_gate findITerm CLK]
+  set feed [$gate_clock getNet]
+  # The net and the buffer must not share a name, since a SPEF node
+  # written as NAME:N is then read as a pin of the buffer.
+  set buffer [odb::dbInst_create $block $delay_master ingest_clock_delay_$stage]
+  set net    [odb::dbNet_create $block ingest_gate_clock_$stage]
+  $net setSigType CLOCK
+  $gate_clock disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $gate_clock connect $net
+  $buffer setLocation {*}[$ingest_gate getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+puts [format "Earliest west port register %.1f ps ahead of the mean" [west_lead]]
+
+# The new buffers are legalized before repair.
+detailed_placement
 
 # --------------------------------------------------------------
 # Constraints on the built tree

@@ -80,6 +80,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
   # ------------------------------------------------------------
 
   write_db $build/final/final.odb
+
   # Fill and taps have no function and stay out of the netlist.
   set physical_only {}
   foreach library [[ord::get_db] getLibs] {
