@@ -120,3 +120,9 @@ set_input_delay {*}$core_outside     -max 2000 [get_ports core_rst_n]
 set_input_delay {*}$core_outside     -min 0    [get_ports core_rst_n]
 set_input_delay {*}$register_outside -max 2000 [get_ports reg_rst_n]
 set_input_delay {*}$register_outside -min 0    [get_ports reg_rst_n]
+
+# Chains shift with both resets held inactive, so the pins are constant
+# in this mode. Reset is applied between shifts, in capture, never while
+# the clocks shift the chains.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]

@@ -7,7 +7,7 @@ export BUILD
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route finish views signoff
+.PHONY: cts route eco finish views signoff
 
 # --------------------------------------------------------------
 # Clock tree
@@ -30,12 +30,22 @@ $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb flow/scripts/route.tcl 
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 # --------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------
+
+eco: $(BUILD)/eco/tfoe_eco.odb
+
+$(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb flow/scripts/eco.tcl
+	mkdir -p $(BUILD)/eco
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+
+# --------------------------------------------------------------
 # Finish
 # --------------------------------------------------------------
 
 finish: $(BUILD)/final/final.gds
 
-$(BUILD)/final/final.odb: $(BUILD)/route/tfoe_route.odb flow/scripts/finish.tcl flow/scripts/check_supplies.tcl
+$(BUILD)/final/final.odb: $(BUILD)/eco/tfoe_eco.odb flow/scripts/finish.tcl flow/scripts/check_supplies.tcl
 	mkdir -p $(BUILD)/final
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 
@@ -110,3 +120,12 @@ signoff: finish views
 	CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	CHECK_DB=$(BUILD)/route/tfoe_route.odb CHECK_SPEF=$(BUILD)/route/tfoe_route.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Layout picture
+# --------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+
+runs/route.png: $(BUILD)/final/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@

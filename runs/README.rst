@@ -30,6 +30,8 @@ place-4      7 lanes, W 207.36   placement        +38.2      0         +24.9    
 cts-3        7 lanes, W 207.36   clock tree       +1.4       0         +7.2       -         -      -
 route-1      7 lanes, W 207.36   detailed route   +22.0      0         -2.6       0         0      10,652
 signoff-1    7 lanes, W 207.36   sign-off         -1.2       -4.2      -38.2      0         0      10,652
+eco-1        7 lanes, W 207.36   ECO stopped      -          -         -          -         -      -
+signoff-2    7 lanes, W 207.36   sign-off         -1.2       -4.2      +7.6       0         0      10,652
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:

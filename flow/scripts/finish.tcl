@@ -12,7 +12,7 @@ set lib_dir      $platform_dir/lib/NLDM
 # final database. Without it, the session builds the final database.
 if {![info exists ::env(VIEW_CORNER)]} {
   file mkdir $build/final
-  read_db $build/route/tfoe_route.odb
+  read_db $build/eco/tfoe_eco.odb
   set block [ord::get_db_block]
 
   # ------------------------------------------------------------

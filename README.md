@@ -8,7 +8,7 @@ peak by parabolic interpolation, filters it per carrier and pair, and reports
 one 32-bit word per pair. It is one flat ASAP7 block with 16 SRAM macros,
 clocked at 1105.92 MHz, with a 245.76 MHz register port and full scan.
 
-![Placed layout of run place-4](runs/place.png)
+![Routed layout of run route-1](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the test plan is in
@@ -19,26 +19,41 @@ are in [doc/interface.rst](doc/interface.rst), the test plan is in
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement and the run that made it.
+measurement and the run that made it. Runs are described in
+[runs/README.rst](runs/README.rst); signoff-2 is the sign-off command's run on
+the routed, filled and streamed base outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement | slack no worse than -45 ps | +38.2 ps, TNS 0 | place-4 |
-| Hold at SS after placement, ideal clocks | not negative | +24.9 ps | place-4 |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | -1.2 ps on 5 endpoints behind `rpt_ready`, TNS -4.2 ps | signoff-2 |
+| Setup at SS after placement | no worse than -45 ps | +38.2 ps | place-4 |
+| Hold at SS and FF, functional mode | not negative | +23.7 ps at SS, +7.6 ps at FF | signoff-1 |
 | Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 | bench `+test=workload` |
 | Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | bench `+test=workload` |
-| Correlation passes per occasion | ceil(128/LANES) | 19 | bench `+test=workload` |
-| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7, array 45,892 (88,237 at 8) | synth-2, place-4 |
-| SLVT share of cells | at most 32% | 11.7% | place-4 |
-| Utilization of the base outline | 50% at floorplan | 49.9% | place-4 |
-| Global route overflow after placement | 0 | 0 | place-4 |
-| Static IR drop | at most 3% per rail | not measured yet | - |
-| Reduced outline utilization | at most 56% | not built yet | - |
-| Testbench, coverage, mutants | sign-off bars | pass | sign-off `--only design,bench,coverage,mutants` |
+| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 (88,237 at 8) | synth-2 |
+| SLVT share of cells | at most 32% | 11.45% | route-1 |
+| Base outline utilization, routed | at most 52% | 51.05% (cells, taps, macros over the notched core) | route-1 |
+| Cell area growth from the scan netlist | at most 15% | 0.38% | route-1 |
+| Port registers against the mean clock arrival | within 45 ps | -12 to +21 ps west, -12 to +11 ps north | route-1 |
+| Router violations, DRC, LVS | none | 0, 0, clean | signoff-2 |
+| Slew at every pin | at most 320 ps | 52 pins up to 382 ps on one lane-1 net | signoff-2 |
+| Static IR drop | at most 3% per rail | see signoff/pending | signoff-2 |
+| Line and branch coverage | at least 90% | 99.5% and 98.1% | signoff-2 |
+| Mutants caught | 85% of all, 70% of control | 90% and 90% | signoff-2 |
+| Reduced outline utilization | at most 56% | not built | - |
 
-Figures that rest on the SRAMs' typical-only Liberty views are estimates.
-Nothing is signed off yet: the clock tree, routing, GDS and the full sign-off
-run are open, and the reduced outline is not built.
+Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
+block is not signed off: the sign-off command's verdict on the base outline
+is SIGNOFF OPEN, with every miss in `signoff/pending`, and the reduced
+outline is not built.
+
+## RTL freeze
+
+The RTL is frozen at `LANES` = 7. The die side is W = 207.36 um, which the
+50% rule gives for 10,612 um^2 of scan-netlist cells, 182.7 um^2 of taps and
+8,618 um^2 of macros. The die is 42,998 um^2 and the notched core 0.895 W^2 =
+38,483 um^2. Synthesis gives 81,753 cells, of which 45,892 are in the
+correlator array, and the routed block holds 80,362 cells without fill.
 
 ## Tools
 
@@ -65,6 +80,9 @@ four-state simulation. CI runs it through `.ci/run`.
 | Command | Result |
 |---|---|
 | `make place` | synthesis, scan insertion, floorplan and placement |
+| `make finish` | clock tree, routing, ECO, fill and GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | every stage, then the sign-off command and the project's own checks |
 | `make early` | sign-off's early run on the placed database |
 | `make check-floorplan` | placed database held to the floorplan and scan plan |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
