@@ -27,7 +27,7 @@ the routed, filled and streamed base outline.
 |---|---|---|---|
 | Core clock 1105.92 MHz, setup at SS | slack not negative | -1.2 ps on 5 endpoints behind `rpt_ready`, TNS -4.2 ps | signoff-2 |
 | Setup at SS after placement | no worse than -45 ps | +38.2 ps | place-4 |
-| Hold at SS and FF, functional mode | not negative | +23.7 ps at SS, +7.6 ps at FF | signoff-1 |
+| Hold at SS and FF, both modes | not negative | +23.9 ps at SS, +7.6 ps at FF | signoff-2 |
 | Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 | bench `+test=workload` |
 | Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | bench `+test=workload` |
 | Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 (88,237 at 8) | synth-2 |
@@ -37,7 +37,7 @@ the routed, filled and streamed base outline.
 | Port registers against the mean clock arrival | within 45 ps | -12 to +21 ps west, -12 to +11 ps north | route-1 |
 | Router violations, DRC, LVS | none | 0, 0, clean | signoff-2 |
 | Slew at every pin | at most 320 ps | 52 pins up to 382 ps on one lane-1 net | signoff-2 |
-| Static IR drop | at most 3% per rail | see signoff/pending | signoff-2 |
+| Static IR drop | at most 3% per rail | 1.17% (8.2 mV) at 64.5 mW | signoff-2 |
 | Line and branch coverage | at least 90% | 99.5% and 98.1% | signoff-2 |
 | Mutants caught | 85% of all, 70% of control | 90% and 90% | signoff-2 |
 | Reduced outline utilization | at most 56% | not built | - |
@@ -92,4 +92,8 @@ under `/var/cache`, so that every run starts from committed files.
 
 ## Open items
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+Open items stand in `signoff/pending` with their figures: the slew of one
+lane-1 net, 1.2 ps of setup behind `rpt_ready`, the run record, the bound on
+the `reg_ack` reset gate, and a `make signoff` from a clean checkout. The
+reduced outline `tfoe_reduced` is not built yet. The sign-off tool needs one
+list of open items, so there is no `tb/pending`.
