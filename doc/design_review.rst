@@ -39,9 +39,9 @@ R9     A beat or report word could be handed over at the edge where the     high
        core reset is applied                                                          asserted reset, bounded by ``set_max_delay``                 sign-off ``constrained``
 R10    The east band overlapped the array and left the register port no     high      correlation row moved west; register port in its own pocket  floorplan check on both           partly
        room in the reduced outline                                                    from 0.886W to 0.96W                                         outlines
-R11    The 15% growth budget was mostly taken by hold buffers on the SRAM   high      growth measured at every routed run; SRAM clock pins hung    utilization and growth script     open
+R11    The 15% growth budget was mostly taken by hold buffers on the SRAM   high      growth measured at every routed run; SRAM clock pins hung    utilization and growth script     covered
        inputs and by taps                                                             about 60 ps early on the register tree                       at every routed run
-R12    Macro power on ungated SRAM clocks made the macro rows the densest   high      SRAM clocks gated per bank; dense M5 straps over both        sign-off ``power`` and ``ir``     open
+R12    Macro power on ungated SRAM clocks made the macro rows the densest   high      SRAM clocks gated per bank; dense M5 straps over both        sign-off ``power`` and ``ir``     covered
        current draw, while the grid was densest over the array                        macro rows
 R13    The north band would hold 11,000 cells at 54% boxed in by the        medium    correlation row lowered; the band is 0.18W tall              placement density map             partly
        notch and the macros
@@ -56,7 +56,7 @@ cases below. Each was worked against the specification as it now stands.
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
 =====  ===================================================================  ========  ===========================================================  ================================  =================
-S1     The crossing used the asynchronously falling reset as data, so a     high      every internal reset is asserted and released synchronously  bench run ``core_reset``;         partly
+S1     The crossing used the asynchronously falling reset as data, so a     high      every internal reset is asserted and released synchronously  bench run ``core_reset``;         covered
        request could be marked taken while its completion stayed in                   through ``tfoe_sync_2ff``; only the port gates see the       sign-off ``crossings``
        reset, and the port handshakes changed inside neighbours' setup                asynchronous edge, two cycles ahead of the internal reset
        windows
@@ -65,10 +65,10 @@ S2     A POINTS write during a set's last occasion changed the point count  high
                                                                                       has taken it
 S3     A core reset while ``est_valid`` was low left ingest's gated         high      the internal reset is ORed into every logic clock gate's     bench run ``core_reset``          covered
        registers unreset behind a closed clock gate                                   enable
-S4     A register-port reset could clear the held address or data while     high      held request, address and data are never reset and change    bench run ``reg_reset``;          partly
+S4     A register-port reset could clear the held address or data while     high      held request, address and data are never reset and change    bench run ``reg_reset``;          covered
        the core was executing the write                                               only on a new request; the core half uses the register-port  sign-off ``crossings``
                                                                                       reset synchronized into ``core_clk``
-S5     The 15% growth rule alone lets the reduced outline reach 56.4%       high      the base outline's routed utilization (cells, taps and       utilization script at every       open
+S5     The 15% growth rule alone lets the reduced outline reach 56.4%       high      the base outline's routed utilization (cells, taps and       utilization script at every       covered
        when synthesis gives 9,000 um^2 of cells                                       macros over the notched core) is held at or below 53.5%     routed base run
                                                                                       less a margin, beside the growth budget
 =====  ===================================================================  ========  ===========================================================  ================================  =================
@@ -82,7 +82,12 @@ R7     the top-level run resets the core during one pending read; a sweep of the
        reset over every phase of a read and a write is not part of the kept tests
 R10    the floorplan check passes on the base outline; the reduced outline is not
        built
-R13    place-4 has no global route overflow; no density map has been read
-S1     the bench run passes; sign-off ``crossings`` has not run on a final netlist
-S4     the bench run passes; sign-off ``crossings`` has not run on a final netlist
+R13    place-4 and route-1 have no global route overflow; no density map has been read
 =====  ==========================================================================
+
+The rows covered by layout runs rest on the following figures. R11 and S5:
+the routed base outline of route-1 holds 51.05% utilization against the 52%
+limit, with 0.38% cell-area growth from the scan netlist. R12: sign-off run
+signoff-2 gives 64.5 mW on the workload, 30.7 mW of it in the macros, and a
+static drop of 1.17%. S1 and S4: sign-off ``crossings`` passes on the final
+netlist of signoff-2.

@@ -32,6 +32,7 @@ route-1      7 lanes, W 207.36   detailed route   +22.0      0         -2.6     
 signoff-1    7 lanes, W 207.36   sign-off         -1.2       -4.2      -38.2      0         0      10,652
 eco-1        7 lanes, W 207.36   ECO stopped      -          -         -          -         -      -
 signoff-2    7 lanes, W 207.36   sign-off         -1.2       -4.2      +7.6       0         0      10,652
+signoff-3    7 lanes, W 207.36   sign-off         -1.2       -4.2      +7.6       0         0      10,652
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -57,3 +58,14 @@ Command                            Result
 =================================  ==================================================
 
 The placed layout of place-4 is in ``place.png``.
+
+Run signoff-3 repeated signoff-2 on the same files with ``--record``, which
+wrote ``signoff.csv``. It passed 26 checks, left ``slack`` and
+``electrical`` open under their pending rows, and failed only on the pending
+row for ``record`` that its own recording had cleared; that row was then
+removed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tfoe (not signed off): 26 passed; failed: record; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -43,9 +43,9 @@ the routed, filled and streamed base outline.
 | Reduced outline utilization | at most 56% | not built | - |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
-block is not signed off: the sign-off command's verdict on the base outline
-is SIGNOFF OPEN, with every miss in `signoff/pending`, and the reduced
-outline is not built.
+block is not signed off. The last sign-off run (signoff-3) passed 26 checks
+and left `slack` and `electrical` open, both listed in `signoff/pending`;
+the reduced outline is not built.
 
 ## RTL freeze
 
