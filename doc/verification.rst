@@ -89,18 +89,13 @@ registers       every register's reset value and access type, W1C against a new 
 4. Mutants that survive
 =======================
 
-The sign-off mutant draw (run signoff-2) catches 27 of 30 mutants over all
-modules and 18 of 20 in control logic, above both bars. The survivors are
-listed below with what was found for each.
+The sign-off mutant draw catches 28 of 30 mutants over all modules and 18 of
+20 in control logic, above both bars. The survivors are listed below with
+what was found for each.
 
 ======  ==========================================  ================================================================
 Number  Mutant                                      Finding
 ======  ==========================================  ================================================================
-7       report FIFO slot 2 takes bit 3 of slot 3    caught by the ``backpressure`` run when its first stall fills the
-        stuck at 1                                  FIFO, which it does from the default start (the run fails); with
-                                                    randomized initial values the first stall ends before the third
-                                                    set's words arrive, so the mutant survives there. The stall rule
-                                                    needs to depend on the report count alone.
 25      one carry bit of a lane-6 partial product   shifts one rounded term by one unit now and then; the error
         compressor stuck at 1                       reaches a report only when it crosses a truncation boundary of
                                                     the entry and then moves a peak fraction, which the cases rarely
@@ -111,3 +106,9 @@ Number  Mutant                                      Finding
 91,     valid bits of two combiner pipeline         feed only the combiner's clock-gate enable, so a stuck-at-1
 107     stages stuck at 1                           keeps the gate open and changes no output
 ======  ==========================================  ================================================================
+
+Two mutants of the report FIFO (slot 2 data and a slot write enable)
+survived earlier drafts of the ``backpressure`` run. The run now holds the
+sink until two more sets have closed, on the ``points`` case, and starts
+counting stalls only once the outputs are live after reset, so the FIFO
+fills whatever the initial values; both are caught.

@@ -411,7 +411,7 @@ module tfoe_tb;
       rpt_ready  <= 1'b0;
       stall_left <= stall_left - 1;
     end
-    else if (rpt_valid && !offered_before) begin
+    else if (core_outputs_live && rpt_valid && !offered_before) begin
       rpt_ready   <= 1'b0;
       stall_count <= stall_count + 1;
       if (!first_stall_done) begin
