@@ -39,7 +39,7 @@ the routed, filled and streamed base outline.
 | Slew at every pin | at most 320 ps | 52 pins up to 382 ps on one lane-1 net | signoff-2 |
 | Static IR drop | at most 3% per rail | 1.17% (8.2 mV) at 64.5 mW | signoff-2 |
 | Line and branch coverage | at least 90% | 99.5% and 98.1% | signoff-2 |
-| Mutants caught | 85% of all, 70% of control | 90% and 90% | signoff-2 |
+| Mutants caught | 85% of all, 70% of control | 93% (28 of 30) and 90% (18 of 20) | sign-off `--only bench,coverage,mutants` after the last bench change |
 | Reduced outline utilization | at most 56% | not built | - |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
