@@ -20,7 +20,19 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 # The placed layout picture is drawn without a display.
 export QT_QPA_PLATFORM := offscreen
 
-STAGE_TCL := flow/scripts/libraries.tcl flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl
+STAGE_TCL := flow/scripts/libraries.tcl flow/scripts/corners.tcl flow/scripts/read_constraints.tcl \
+             flow/scripts/check_supplies.tcl
+
+# A stage is redone when the content of its inputs changes, not their
+# dates: it depends on a list of its inputs' checksums, which is
+# rewritten only when one of them differs. The databases that pass
+# from stage to stage are compared by date, since a stage rewrites
+# its database only when it runs.
+define inputs
+$(BUILD)/inputs/$(1).sha256: FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -48,7 +60,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(BUILD)/synth/1_synth.odb
 
-$(BUILD)/synth/1_synth.odb: $(RTL_FILES) design.json flow/config.mk
+$(eval $(call inputs,synth,$(RTL_FILES) design.json flow/config.mk))
+$(BUILD)/synth/1_synth.odb: $(BUILD)/inputs/synth.sha256
 	rm -rf $(BUILD)/synth
 	TMPDIR=/tmp $(ORFS) synth
 	cp $(BUILD)/synth/1_2_yosys.v $(BUILD)/synth/1_synth.v
@@ -60,7 +73,8 @@ $(BUILD)/synth/1_synth.odb: $(RTL_FILES) design.json flow/config.mk
 
 scan: $(BUILD)/scan/tfoe_scan.odb
 
-$(BUILD)/scan/tfoe_scan.odb: $(BUILD)/synth/1_synth.odb flow/scripts/scan.tcl $(STAGE_TCL)
+$(eval $(call inputs,scan,flow/scripts/scan.tcl $(STAGE_TCL)))
+$(BUILD)/scan/tfoe_scan.odb: $(BUILD)/synth/1_synth.odb $(BUILD)/inputs/scan.sha256
 	mkdir -p $(BUILD)/scan
 	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log
 
@@ -70,7 +84,8 @@ $(BUILD)/scan/tfoe_scan.odb: $(BUILD)/synth/1_synth.odb flow/scripts/scan.tcl $(
 
 floorplan: $(BUILD)/floorplan/tfoe_floorplan.odb
 
-$(BUILD)/floorplan/tfoe_floorplan.odb: $(BUILD)/scan/tfoe_scan.odb flow/scripts/floorplan.tcl $(STAGE_TCL) \
+$(eval $(call inputs,floorplan,flow/scripts/floorplan.tcl $(STAGE_TCL)))
+$(BUILD)/floorplan/tfoe_floorplan.odb: $(BUILD)/scan/tfoe_scan.odb $(BUILD)/inputs/floorplan.sha256 \
                                        $(BUILD)/floorplan/side
 	mkdir -p $(BUILD)/floorplan
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -87,15 +102,15 @@ $(BUILD)/floorplan/side: FORCE
 
 global-place: $(BUILD)/place/tfoe_global.odb
 
-$(BUILD)/place/tfoe_global.odb: $(BUILD)/floorplan/tfoe_floorplan.odb flow/scripts/global_place.tcl $(STAGE_TCL) \
-                                constraints/func.sdc
+$(eval $(call inputs,global_place,flow/scripts/global_place.tcl $(STAGE_TCL) constraints/func.sdc))
+$(BUILD)/place/tfoe_global.odb: $(BUILD)/floorplan/tfoe_floorplan.odb $(BUILD)/inputs/global_place.sha256
 	mkdir -p $(BUILD)/place
 	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(BUILD)/place/global_place.log
 
 place: $(BUILD)/place/tfoe_place.odb
 
-$(BUILD)/place/tfoe_place.odb: $(BUILD)/place/tfoe_global.odb flow/scripts/place.tcl flow/scripts/layout_image.tcl \
-                               $(STAGE_TCL) constraints/func.sdc
+$(eval $(call inputs,place,flow/scripts/place.tcl flow/scripts/layout_image.tcl $(STAGE_TCL) constraints/func.sdc))
+$(BUILD)/place/tfoe_place.odb: $(BUILD)/place/tfoe_global.odb $(BUILD)/inputs/place.sha256
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/place/place.log
 
 # --------------------------------------------------------------

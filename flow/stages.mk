@@ -15,7 +15,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 cts: $(BUILD)/cts/tfoe_cts.odb
 
-$(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb flow/scripts/cts.tcl $(STAGE_TCL) constraints/func.sdc
+$(eval $(call inputs,cts,flow/scripts/cts.tcl $(STAGE_TCL) constraints/func.sdc))
+$(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb $(BUILD)/inputs/cts.sha256
 	mkdir -p $(BUILD)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 
@@ -25,7 +26,8 @@ $(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb flow/scripts/cts.tcl $(
 
 route: $(BUILD)/route/tfoe_route.odb
 
-$(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb flow/scripts/route.tcl $(STAGE_TCL) constraints/func.sdc
+$(eval $(call inputs,route,flow/scripts/route.tcl $(STAGE_TCL) constraints/func.sdc))
+$(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.sha256
 	mkdir -p $(BUILD)/route
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
@@ -35,9 +37,9 @@ $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb flow/scripts/route.tcl 
 
 eco: $(BUILD)/eco/tfoe_eco.odb
 
-$(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb flow/scripts/eco.tcl
-	mkdir -p $(BUILD)/eco
-	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+$(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(STAGE_TCL) constraints/func.sdc))
+$(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256
+	flow/scripts/eco.sh $(OPENROAD)
 
 # --------------------------------------------------------------
 # Finish
@@ -45,7 +47,8 @@ $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb flow/scripts/eco.tcl
 
 finish: $(BUILD)/final/final.gds
 
-$(BUILD)/final/final.odb: $(BUILD)/eco/tfoe_eco.odb flow/scripts/finish.tcl flow/scripts/check_supplies.tcl
+$(eval $(call inputs,finish,flow/scripts/finish.tcl flow/scripts/check_supplies.tcl))
+$(BUILD)/final/final.odb: $(BUILD)/eco/tfoe_eco.odb $(BUILD)/inputs/finish.sha256
 	mkdir -p $(BUILD)/final
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 
@@ -88,7 +91,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tfoe_$(corner).lib) \
 
 # Each corner is written in a session of its own. With several corners
 # loaded, every model gets the slow corner's clock-to-output.
-$(BUILD)/views/tfoe_%.lib: $(BUILD)/final/final.odb flow/scripts/finish.tcl constraints/func.sdc
+$(eval $(call inputs,views,flow/scripts/finish.tcl constraints/func.sdc))
+$(BUILD)/views/tfoe_%.lib: $(BUILD)/final/final.odb $(BUILD)/inputs/views.sha256
 	mkdir -p $(BUILD)/views
 	VIEW_CORNER=$* $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/views/views_$*.log
 

@@ -12,25 +12,7 @@ read_db $build/place/tfoe_place.odb
 # Libraries and constraints
 # --------------------------------------------------------------
 
-# Setup is repaired at SS, hold at SS and FF. The SRAMs have a typical
-# view only, which both corners read.
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
-source $platform_dir/liberty_suppressions.tcl
-
-define_corners ss ff
-foreach {corner suffix} {ss SS ff FF} {
-  foreach vt {LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-  read_liberty -corner $corner $lib_dir/fakeram7_256x34.lib
-}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+source flow/scripts/corners.tcl
 
 # Clock nets are estimated on M5, where the tree is routed. The
 # platform's clock wire is 51 ohm/um against 19 on M5.
@@ -348,17 +330,6 @@ set reports $build/cts
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
 report_clock_skew -setup -scenes ss -digits 1 > $reports/clock_skew.rpt
-
-proc corner_slack {scene min_max} {
-  set worst 1e9
-  set total 0.0
-  foreach path [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    if {$slack < 0} { set total [expr {$total + $slack}] }
-  }
-  return [list $worst $total]
-}
 
 set cells 0
 set slvt 0

@@ -1,18 +1,45 @@
 # ==============================================================
-# eco.tcl : net names apart from instances on the routed database
+# eco.tcl : repair round on the routed database
 # ==============================================================
+#
+# Reads the routed database with its extracted SPEF at SS and FF. If
+# any slew or capacitance limit, or setup or hold in functional mode,
+# is missed, the round repairs it on the routed design:
+#
+#   - every placed cell is locked, so that only new and resized cells
+#     move in legalisation;
+#   - repair_design, repair_timing -setup and -hold, each with a
+#     margin, since sign-off extracts afresh;
+#   - the wires of every net on a new, resized or moved cell are
+#     destroyed, and so are those of the net on any pin named in the
+#     file $build/eco/reroute_pins (one pin a line; see below);
+#   - incremental global and detailed route, extraction, and the
+#     same checks again.
+#
+# A detailed route on a routed block can stop with DRT-1231 (a pin
+# without an access point) on a net that the round did not touch.
+# flow/stages.mk then adds that pin to reroute_pins and runs the round
+# again from the routed database, at most three times in all.
+#
+# With nothing missed, the database passes through with no change
+# beyond net names.
 
 set build build/tfoe
 if {[info exists ::env(BUILD)]} { set build $::env(BUILD) }
-file mkdir $build/eco
+set reports $build/eco
+file mkdir $reports
 
 read_db $build/route/tfoe_route.odb
 set block [ord::get_db_block]
 
+# --------------------------------------------------------------
+# Net names
+# --------------------------------------------------------------
+
 # A net that shares its driver's instance name makes the written
 # netlist illegal and its SPEF node ambiguous, so it takes a suffix.
-# The clock tree stage names such nets apart since run cts-4, so a
-# fresh build renames nothing here. No wire or cell changes.
+# The clock tree stage names such nets apart, so a fresh build
+# renames nothing here.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -23,4 +50,206 @@ foreach net [$block getNets] {
 }
 puts "Nets renamed apart from instances: $renamed"
 
+# --------------------------------------------------------------
+# Libraries, constraints and parasitics
+# --------------------------------------------------------------
+
+source flow/scripts/corners.tcl
+source $platform_dir/setRC.tcl
+
+set ::clock_tree_built 1
+source flow/scripts/read_constraints.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+read_spef -corner ss $build/route/tfoe_route.spef
+read_spef -corner ff $build/route/tfoe_route.spef
+
+# The margins that decide whether a round is needed are the ones that
+# it repairs with: sign-off's own extraction read up to 4 ps worse
+# than the flow's SPEF on run route-1.
+set setup_margin 10
+set hold_margin  10
+set slew_margin  10
+
+# Counts of misses, with the functional-mode slack at each corner.
+proc misses {} {
+  global setup_margin hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  lassign [corner_slack ss max] setup_worst setup_total
+  lassign [corner_slack ss min] hold_ss_worst hold_ss_total
+  lassign [corner_slack ff min] hold_ff_worst hold_ff_total
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  # OpenSTA reports in the library's time unit, ps for ASAP7.
+  return [dict create \
+    slew        [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    setup       [expr {$setup_worst < $setup_margin}] \
+    hold        [expr {min($hold_ss_worst, $hold_ff_worst) < $hold_margin}] \
+    setup_worst $setup_worst \
+    hold_worst  [expr {min($hold_ss_worst, $hold_ff_worst)}]]
+}
+
+proc describe {title found} {
+  return [format "%s\n  slew violations %d, capacitance violations %d\n  setup at SS worst %.1f ps, hold worst %.1f ps" \
+    $title [dict get $found slew] [dict get $found capacitance] \
+    [dict get $found setup_worst] [dict get $found hold_worst]]
+}
+
+set found [misses]
+set summary [list [describe "Routed database, route SPEF" $found]]
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
+
+set needed [expr {[dict get $found slew] > 0 || [dict get $found capacitance] > 0 \
+                  || [dict get $found setup] || [dict get $found hold]}]
+
+if {!$needed} {
+  lappend summary "No miss within the margins: no repair round"
+  write_db $build/eco/tfoe_eco.odb
+  file copy -force $build/route/tfoe_route.spef $build/eco/tfoe_eco.spef
+  set handle [open $reports/eco.rpt w]
+  puts $handle [join $summary \n]
+  close $handle
+  puts [join $summary \n]
+  exit 0
+}
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+
+# Each cell's master and place before the round.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location status
+  if {$status ne "PLACED"} continue
+  if {[[$inst getMaster] getName] ne $master} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets on every new, resized or moved cell, and those named by the
+# stage after a DRT-1231 stop.
+set changed_insts 0
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set reroute [$net getName] $net
+  }
+}
+set extra 0
+set extra_file $reports/reroute_pins
+if {[file exists $extra_file]} {
+  set handle [open $extra_file]
+  foreach pin_name [split [string trim [read $handle]] \n] {
+    if {$pin_name eq ""} continue
+    set raw_name $pin_name
+    # The router prints the pin with escaped brackets.
+    set pin_name [string map {\\ ""} $pin_name]
+    set slash [string last / $pin_name]
+    # The database may keep the escapes or not: both are tried.
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $raw_name 0 [expr {[string last / $raw_name] - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      puts "ERROR: the cell of pin $pin_name in $extra_file is not in the design"
+      exit 1
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    dict set reroute [$net getName] $net
+    incr extra
+  }
+  close $handle
+}
+set destroyed 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+lappend summary "Cells new, resized or moved: $changed_insts"
+lappend summary "Nets whose wires were destroyed: $destroyed ($extra named after a DRT-1231 stop)"
+
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_connect
+source flow/scripts/check_supplies.tcl
+
+detailed_route \
+  -output_drc $reports/eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -or_seed 42 \
+  -verbose 1
+
+set antenna_count [check_antennas -report_file $reports/antennas.rpt]
 write_db $build/eco/tfoe_eco.odb
+
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set handle [open $reports/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+lappend summary "Router violations: $violations"
+lappend summary "Antenna violations: $antenna_count"
+
+# --------------------------------------------------------------
+# Extracted timing after the round
+# --------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco/tfoe_eco.spef
+read_spef -corner ss $build/eco/tfoe_eco.spef
+read_spef -corner ff $build/eco/tfoe_eco.spef
+
+set found [misses]
+lappend summary [describe "After the round, extracted" $found]
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_after.rpt
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
+
+set handle [open $reports/eco.rpt w]
+puts $handle [join $summary \n]
+close $handle
+puts [join $summary \n]
+
+# A miss that the round leaves is for sign-off to judge and the
+# pending list to carry; a routing fault stops the flow.
+if {$violations > 0 || $antenna_count > 0} {
+  puts "ERROR: $violations router violations and $antenna_count antenna violations are left"
+  exit 1
+}

@@ -13,23 +13,7 @@ read_db $build/cts/tfoe_cts.odb
 # Libraries and constraints
 # --------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
-source $platform_dir/liberty_suppressions.tcl
-
-define_corners ss ff
-foreach {corner suffix} {ss SS ff FF} {
-  foreach vt {LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-  read_liberty -corner $corner $lib_dir/fakeram7_256x34.lib
-}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+source flow/scripts/corners.tcl
 source $platform_dir/setRC.tcl
 
 set ::clock_tree_built 1
@@ -38,30 +22,6 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 set block [ord::get_db_block]
-
-proc corner_slack {scene min_max} {
-  set worst 1e9
-  set total 0.0
-  foreach path [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    if {$slack < 0} { set total [expr {$total + $slack}] }
-  }
-  return [list $worst $total]
-}
-
-proc timing_summary {title} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-  set lines [list $title]
-  foreach {scene min_max label} {ss max "Setup at SS" ss min "Hold at SS" ff min "Hold at FF"} {
-    lassign [corner_slack $scene $min_max] worst total
-    lappend lines [format "  %-12s worst %8.1f ps   total %10.1f ps" $label $worst $total]
-  }
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  return [join $lines \n]
-}
 
 # --------------------------------------------------------------
 # Global route
@@ -81,9 +41,13 @@ set summary [list [timing_summary "Global route"]]
 # Repair on global route wires
 # --------------------------------------------------------------
 
+# Margins over the global-route estimate: run signoff-3 read 382 ps of
+# slew on one lane-1 net (limit 320) and -1.2 ps of setup behind
+# rpt_ready, where route-1's own timing saw no miss. Slew and
+# capacitance get 20% and setup 15 ps in hand for the detailed wires.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -154,6 +118,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
+lappend summary "Slew violations, extracted: [sta::max_slew_violation_count]"
+lappend summary "Capacitance violations, extracted: [sta::max_capacitance_violation_count]"
 
 set handle [open $reports/route.rpt w]
 puts $handle [join $summary \n]
