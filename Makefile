@@ -37,7 +37,7 @@ endef
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: synth scan floorplan global-place place ci-flow early \
-        check-floorplan check-floorplan-fault test test-function test-early \
+        check-floorplan check-floorplan-fault density-map test test-function test-early \
         test-checks scan-shift scan-shift-fault four-state four-state-fault
 
 # --------------------------------------------------------------
@@ -130,6 +130,10 @@ check-floorplan-fault: place
 	! CHECK_DB=build/flow/fault/tfoe_fault.odb $(OPENROAD) scripts/check_floorplan.tcl | tee build/flow/fault/check.log
 	grep -q "is R180" build/flow/fault/check.log
 	grep -q "est_valid at .* is off the west span" build/flow/fault/check.log
+
+# Placement density in 10 um bins and in the north band
+density-map: place
+	$(OPENROAD) scripts/density_map.tcl
 
 early: place
 	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_place.odb --out build/signoff/early

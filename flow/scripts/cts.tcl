@@ -285,8 +285,13 @@ detailed_placement
 # --------------------------------------------------------------
 
 # The port budgets count from the mean register arrival, which exists
-# only now, so the SDC is read again.
+# only now, so the SDC is read again. The mean is taken when the SDC is
+# read, so the tree's wires are estimated first. Read ahead of them, it
+# came out 23 ps early on route-1, and every port path looked that
+# much better than at sign-off. The SDC's loads then need a fresh
+# estimate.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source flow/scripts/read_constraints.tcl
 
 # Scan controls stay free during repair, so that shift paths get hold

@@ -57,11 +57,14 @@ puts "Nets renamed apart from instances: $renamed"
 source flow/scripts/corners.tcl
 source $platform_dir/setRC.tcl
 
+# The port budgets' mean clock arrival is taken when the SDC is read,
+# so the SPEF comes first. The SDC's loads then need it read again.
 set ::clock_tree_built 1
+read_spef -corner ss $build/route/tfoe_route.spef
+read_spef -corner ff $build/route/tfoe_route.spef
 source flow/scripts/read_constraints.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-
 read_spef -corner ss $build/route/tfoe_route.spef
 read_spef -corner ff $build/route/tfoe_route.spef
 
@@ -231,6 +234,11 @@ lappend summary "Antenna violations: $antenna_count"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco/tfoe_eco.spef
+read_spef -corner ss $build/eco/tfoe_eco.spef
+read_spef -corner ff $build/eco/tfoe_eco.spef
+source flow/scripts/read_constraints.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 read_spef -corner ss $build/eco/tfoe_eco.spef
 read_spef -corner ff $build/eco/tfoe_eco.spef
 

@@ -34,6 +34,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
+# The port budgets' mean clock arrival is taken when the SDC is read,
+# so it is read again on the routed wires' estimate.
+estimate_parasitics -global_routing
+source flow/scripts/read_constraints.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -global_routing
 set summary [list [timing_summary "Global route"]]
 
@@ -110,6 +116,11 @@ lappend summary "Router violations: $violations"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/route/tfoe_route.spef
+read_spef -corner ss $build/route/tfoe_route.spef
+read_spef -corner ff $build/route/tfoe_route.spef
+source flow/scripts/read_constraints.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 read_spef -corner ss $build/route/tfoe_route.spef
 read_spef -corner ff $build/route/tfoe_route.spef
 lappend summary [timing_summary "Detailed route, extracted"]
