@@ -43,7 +43,7 @@ R11    The 15% growth budget was mostly taken by hold buffers on the SRAM   high
        inputs and by taps                                                             about 60 ps early on the register tree                       at every routed run
 R12    Macro power on ungated SRAM clocks made the macro rows the densest   high      SRAM clocks gated per bank; dense M5 straps over both        sign-off ``power`` and ``ir``     covered
        current draw, while the grid was densest over the array                        macro rows
-R13    The north band would hold 11,000 cells at 54% boxed in by the        medium    correlation row lowered; the band is 0.18W tall              placement density map             partly
+R13    The north band would hold 11,000 cells at 54% boxed in by the        medium    correlation row lowered; the band is 0.18W tall              placement density map             covered
        notch and the macros
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
@@ -82,12 +82,18 @@ R7     the top-level run resets the core during one pending read; a sweep of the
        reset over every phase of a read and a write is not part of the kept tests
 R10    the floorplan check passes on the base outline; the reduced outline is not
        built
-R13    place-4 and route-1 have no global route overflow; no density map has been read
 =====  ==========================================================================
 
+R13 rests on the density map of the placed database (``make density-map``,
+``scripts/density_map.tcl``), read on place-4 and again on the placement of
+the clean-checkout run clean-1, which was identical to it. The north band,
+above the highest macro edge at y = 167.28 um, holds 13,210 cells on 32.5% of
+its sites. Of 310 bins of 10 um with free sites, none is over 70% and the
+densest is 64.7%. Neither run had global route overflow.
+
 The rows covered by layout runs rest on the following figures. R11 and S5:
-the routed base outline of route-1 holds 51.05% utilization against the 52%
-limit, with 0.38% cell-area growth from the scan netlist. R12: sign-off run
-signoff-2 gives 64.5 mW on the workload, 30.7 mW of it in the macros, and a
-static drop of 1.17%. S1 and S4: sign-off ``crossings`` passes on the final
-netlist of signoff-2.
+the routed base outline of clean-1 holds 51.04% utilization against the 52%
+limit, with 0.35% cell-area growth from the scan netlist (route-1 gave 51.05%
+and 0.38%). R12: sign-off run signoff-4 gives 64.5 mW on the workload, 30.7 mW
+of it in the macros, and a static drop of 1.16%. S1 and S4: sign-off
+``crossings`` passes on the final netlist of signoff-4.

@@ -470,10 +470,10 @@ The clock tree stage realizes this as follows. The SRAM clock gates are taken
 off the tree before it is built, sized up from ICGx1 to ICGx5, and each facing
 pair of SRAMs is fed by one BUFx8 hung on a chosen tap of the register tree.
 One BUFx8 delay stage ahead of the ingest clock gate moves the west port
-registers toward the mean arrival. On the routed block (run route-1) the mean
-insertion of ``core_clk`` was 306 ps at SS, the west port registers lay
-between -12 and +21 ps of the mean and the north ones between -12 and +11 ps,
-and the SRAM clock pins led by 74 to 106 ps.
+registers toward the mean arrival. On the routed block (runs route-1 and
+clean-1) the mean insertion of ``core_clk`` was 306 ps at SS, the west port
+registers lay between -12 and +21 ps of the mean and the north ones between
+-12 and +11 ps, and the SRAM clock pins led by 74 to 106 ps (route-1).
 
 The grid runs M1 and M2 rails up to top straps, which are the block's supply
 pins. Static IR drop is at most 3% per rail. For IR analysis 2.0 mW is added to

@@ -16,6 +16,9 @@ placement, and area is the placed cell and tap area. From cts-3 on, slack
 is on propagated clocks, hold is the worst of SS and FF, route-1's figures
 are on extracted parasitics from the flow's own timing, and signoff-1's are
 the sign-off command's (its hold figure is a removal check in shift mode).
+The flow's figures up to route-1 took the port budgets' mean clock arrival
+before the wires were loaded, which made port paths look up to 23 ps better
+than sign-off found them (clean-1.rst, section 2).
 
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 Run          Netlist             Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um^2)
@@ -33,11 +36,19 @@ signoff-1    7 lanes, W 207.36   sign-off         -1.2       -4.2      -38.2    
 eco-1        7 lanes, W 207.36   ECO stopped      -          -         -          -         -      -
 signoff-2    7 lanes, W 207.36   sign-off         -1.2       -4.2      +7.6       0         0      10,652
 signoff-3    7 lanes, W 207.36   sign-off         -1.2       -4.2      +7.6       0         0      10,652
+clean-1      7 lanes, W 207.36   detailed route   +41.5      0         -6.2       0         0      -
+clean-1      7 lanes, W 207.36   ECO              +40.3      0         +9.9       0         0      10,649
+clean-1      7 lanes, W 207.36   sign-off         -          -         -          0         0      10,649
+signoff-4    7 lanes, W 207.36   sign-off         +40.6      0         +9.9       0         0      10,649
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
-floorplan-0.rst, synth-1.rst, synth-2.rst, place-2.rst, place-3.rst and
-place-4.rst. place-3 and place-4 share the netlist and floorplan, and
+floorplan-0.rst, synth-1.rst, synth-2.rst, place-2.rst, place-3.rst,
+place-4.rst, the clock tree, route and ECO runs, signoff-1.rst,
+signoff-2.rst and clean-1.rst. Run clean-1 is ``make signoff`` from a clean
+checkout. Its own sign-off run failed only on pending rows that nothing failed
+under and on the recorded figures, so it has no slack figure in the table.
+signoff-4 judged the same build with those rows removed. place-3 and place-4 share the netlist and floorplan, and
 differ in the constraints and in one port buffer too many on scan_en and
 test_mode.
 
@@ -45,7 +56,9 @@ test_mode.
 ===============
 
 The flow is run from the repository root. Each stage reads the database
-of the one before and is rebuilt only when its inputs change.
+of the one before. It is rebuilt when that database is newer, or when the
+content of one of its scripts or constraints changes. Dates of source files
+do not count.
 
 =================================  ==================================================
 Command                            Result
@@ -55,12 +68,23 @@ Command                            Result
 ``make check-floorplan-fault``     the check run on a spoiled copy, which must fail
 ``make ci-flow``                   flow to global placement and the check on it
 ``make early``                     sign-off's early run on the placed database
+``make density-map``               placement density in 10 um bins and in the north band
+``make signoff``                   every stage, sign-off and the project's own checks
 =================================  ==================================================
 
-The placed layout of place-4 is in ``place.png``.
+The placed layout of place-4 is in ``place.png`` and the routed layout of
+clean-1 in ``route.png``.
 
-Run signoff-3 repeated signoff-2 on the same files with ``--record``, which
-wrote ``signoff.csv``. It passed 26 checks, left ``slack`` and
+Run signoff-4 judged clean-1's build with ``--record``, which renewed
+``signoff.csv``, and passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfoe: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+Before it, run signoff-3 repeated signoff-2 on the same files with
+``--record``, which wrote ``signoff.csv``. It passed 26 checks, left ``slack`` and
 ``electrical`` open under their pending rows, and failed only on the pending
 row for ``record`` that its own recording had cleared; that row was then
 removed:

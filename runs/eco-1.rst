@@ -48,3 +48,13 @@ instance's name, which changes no wire or cell, and the finish stage reads its
 database. The slew and setup misses stay listed in ``signoff/pending``. The
 next repair round needs the ``scan_en`` wires destroyed with the touched nets,
 or the repair margins raised in the routing stage before a new full route.
+
+4. Later
+========
+
+From run clean-1 on, the ECO stage repairs on the routed database whenever a
+slew, capacitance, setup or hold miss is left within its margins, and it
+routes the nets of every new or moved cell again. After a DRT-1231 stop it
+destroys the stopped pin's net as well and starts again. In clean-1 it
+buffered the lane-1 net and added 23 hold buffers, and routed them with no
+violation (clean-1.rst, section 3).

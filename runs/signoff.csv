@@ -2,17 +2,17 @@ name,figure,value
 tfoe,bench_occasion_cycles,45359
 tfoe,bench_passes,19
 tfoe,bench_report_latency,45422
-tfoe,cell_area_um2,10652.5
+tfoe,cell_area_um2,10649.3
 tfoe,core_area_um2,42551.4
 tfoe,die_area_um2,42998.2
 tfoe,excepted_endpoints,308
 tfoe,exceptions,17
-tfoe,hold_slack_ns,0.007615
+tfoe,hold_slack_ns,0.009879
 tfoe,max_delays_ns,0.9042
 tfoe,period_ns,0.9042
-tfoe,power_mw,64.4663
+tfoe,power_mw,64.4718
 tfoe,report_latency_margin,1646
-tfoe,setup_slack_ns,-0.001169
+tfoe,setup_slack_ns,0.040559
 tfoe,synth_cells,81753
 tfoe,timed_endpoints,31064
-tfoe,wire_length_um,369449
+tfoe,wire_length_um,369500
