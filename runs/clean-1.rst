@@ -93,13 +93,27 @@ the new cells moved in legalisation. The tool's lines:
    Nets whose wires were destroyed: 22 (0 named after a DRT-1231 stop)
    Router violations: 0
 
-The incremental detailed route stopped on no pin. Its retry after a DRT-1231
-stop (``flow/scripts/eco.sh``) was tried once, on route-1's database. Its first
-attempt stopped on DRT-1231 at
-``u_conj_product/reference_sum[11]$_SDFF_PP0_/SE``, as in run eco-1, and the
-second started with ``scan_en``'s wires destroyed. The kernel then stopped that
-second attempt at 28.6 GB, while clean-1's detailed route was running beside
-it. The retry path has therefore not yet finished a route.
+The incremental detailed route stopped on no pin. The retry after a DRT-1231
+stop (``flow/scripts/eco.sh``) was run afterwards on route-1's database, with
+4 threads. Its first attempt stopped on DRT-1231 at
+``u_conj_product/reference_sum[11]$_SDFF_PP0_/SE``, as in run eco-1. The second
+attempt destroyed ``scan_en``'s wires as well, and routed clean in about an
+hour with about 28 GB of memory. An earlier try of the same retry ran beside
+clean-1's detailed route, and the kernel stopped it for want of memory. The
+figures below are the flow's own, and that database was not given to
+sign-off.
+
+.. code-block:: text
+
+   Routed database, route SPEF
+     slew violations 53, capacitance violations 0
+     setup at SS worst -1.2 ps, hold worst 7.6 ps
+   Cells new, resized or moved: 25
+   Nets whose wires were destroyed: 32 (1 named after a DRT-1231 stop)
+   Router violations: 0
+   After the round, extracted
+     slew violations 0, capacitance violations 0
+     setup at SS worst 12.0 ps, hold worst 10.0 ps
 
 4. Sign-off
 ===========

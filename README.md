@@ -103,6 +103,5 @@ Open items stand in `signoff/pending`. One row remains, the bound on the
 `reg_ack` reset gate: the timer subtracts `reg_ack`'s 1,830 ps output budget
 from any `set_max_delay`, and the longest bound that the specification allows
 is 904.2 ps. The reduced outline `tfoe_reduced` and its pin comparison are not
-built yet. The ECO stage's retry after a DRT-1231 stop has not yet completed a
-route (runs/clean-1.rst, section 3). The sign-off tool needs one list of open
-items, so there is no `tb/pending`.
+built yet. The sign-off tool needs one list of open items, so there is no
+`tb/pending`.
