@@ -9,7 +9,21 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 NUM_CORES := 8
-BUILD     := build/tfoe
+
+# Both outlines share the synthesis and scan stages of the base outline
+# and build everything from the floorplan on in a folder of their own.
+OUTLINE ?= base
+BASE    := build/tfoe
+ifeq ($(OUTLINE),base)
+BUILD := $(BASE)
+NAME  := tfoe
+else ifeq ($(OUTLINE),reduced)
+BUILD := build/tfoe_reduced
+NAME  := tfoe_reduced
+else
+$(error OUTLINE is base or reduced)
+endif
+export OUTLINE
 
 # Die side in um, set by the 50% rule on the scan netlist.
 W ?= 207.36
@@ -29,7 +43,7 @@ STAGE_TCL := flow/scripts/libraries.tcl flow/scripts/corners.tcl flow/scripts/re
 # from stage to stage are compared by date, since a stage rewrites
 # its database only when it runs.
 define inputs
-$(BUILD)/inputs/$(1).sha256: FORCE
+$(or $(3),$(BUILD))/inputs/$(1).sha256: FORCE
 	@mkdir -p $$(dir $$@)
 	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
 endef
@@ -51,32 +65,32 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=flow/config.mk \
         NUM_CORES=$(NUM_CORES) \
-        WORK_HOME=$(BUILD)/synth \
-        RESULTS_DIR=$(BUILD)/synth \
-        LOG_DIR=$(BUILD)/synth/logs \
-        REPORTS_DIR=$(BUILD)/synth/reports \
-        OBJECTS_DIR=$(BUILD)/synth/objects \
+        WORK_HOME=$(BASE)/synth \
+        RESULTS_DIR=$(BASE)/synth \
+        LOG_DIR=$(BASE)/synth/logs \
+        REPORTS_DIR=$(BASE)/synth/reports \
+        OBJECTS_DIR=$(BASE)/synth/objects \
         DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-synth: $(BUILD)/synth/1_synth.odb
+synth: $(BASE)/synth/1_synth.odb
 
-$(eval $(call inputs,synth,$(RTL_FILES) design.json flow/config.mk))
-$(BUILD)/synth/1_synth.odb: $(BUILD)/inputs/synth.sha256
-	rm -rf $(BUILD)/synth
+$(eval $(call inputs,synth,$(RTL_FILES) design.json flow/config.mk,$(BASE)))
+$(BASE)/synth/1_synth.odb: $(BASE)/inputs/synth.sha256
+	rm -rf $(BASE)/synth
 	TMPDIR=/tmp $(ORFS) synth
-	cp $(BUILD)/synth/1_2_yosys.v $(BUILD)/synth/1_synth.v
-	$(OPENROAD) flow/scripts/unit_cells.tcl | tee $(BUILD)/synth/unit_cells.log
+	cp $(BASE)/synth/1_2_yosys.v $(BASE)/synth/1_synth.v
+	$(OPENROAD) flow/scripts/unit_cells.tcl | tee $(BASE)/synth/unit_cells.log
 
 # --------------------------------------------------------------
 # Scan insertion
 # --------------------------------------------------------------
 
-scan: $(BUILD)/scan/tfoe_scan.odb
+scan: $(BASE)/scan/tfoe_scan.odb
 
-$(eval $(call inputs,scan,flow/scripts/scan.tcl $(STAGE_TCL)))
-$(BUILD)/scan/tfoe_scan.odb: $(BUILD)/synth/1_synth.odb $(BUILD)/inputs/scan.sha256
-	mkdir -p $(BUILD)/scan
-	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log
+$(eval $(call inputs,scan,flow/scripts/scan.tcl $(STAGE_TCL),$(BASE)))
+$(BASE)/scan/tfoe_scan.odb: $(BASE)/synth/1_synth.odb $(BASE)/inputs/scan.sha256
+	mkdir -p $(BASE)/scan
+	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(BASE)/scan/scan.log
 
 # --------------------------------------------------------------
 # Floorplan
@@ -85,7 +99,7 @@ $(BUILD)/scan/tfoe_scan.odb: $(BUILD)/synth/1_synth.odb $(BUILD)/inputs/scan.sha
 floorplan: $(BUILD)/floorplan/tfoe_floorplan.odb
 
 $(eval $(call inputs,floorplan,flow/scripts/floorplan.tcl $(STAGE_TCL)))
-$(BUILD)/floorplan/tfoe_floorplan.odb: $(BUILD)/scan/tfoe_scan.odb $(BUILD)/inputs/floorplan.sha256 \
+$(BUILD)/floorplan/tfoe_floorplan.odb: $(BASE)/scan/tfoe_scan.odb $(BUILD)/inputs/floorplan.sha256 \
                                        $(BUILD)/floorplan/side
 	mkdir -p $(BUILD)/floorplan
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -136,7 +150,7 @@ density-map: place
 	$(OPENROAD) scripts/density_map.tcl
 
 early: place
-	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_place.odb --out build/signoff/early
+	signoff run signoff/$(NAME).toml --early $(BUILD)/place/tfoe_place.odb --out build/signoff/early-$(NAME)
 
 # --------------------------------------------------------------
 # Own checks
@@ -181,5 +195,6 @@ test-checks: ci-flow
 	$(MAKE) four-state four-state-fault scan-shift scan-shift-fault check-floorplan-fault
 
 -include flow/stages.mk
+-include flow/views.mk
 
 FORCE:

@@ -146,6 +146,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
+# reg_ack falls with reg_rst_n through the port gate. The pin is
+# asynchronous to reg_clk, so the gate is bounded to one reg_clk period,
+# of which the outside takes reg_ack's 1830 ps, and hold does not apply.
+set_max_delay 4069.0 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+
 # est_ready and rpt_valid fall with core_rst_n through the asserted
 # synchronizer, so the timer's clear arcs are turned on to see that
 # path, and it is bounded like the pin.

@@ -385,7 +385,11 @@ A core reset alone has the following effect:
   core leaves reset, on the reset state.
 
 A reset of ``reg_clk`` alone drops ``reg_ack`` with the pin and leaves the
-core running. The held address, write flag and write data are never reset, and
+core running. The gate is bounded by a ``set_max_delay`` of one ``reg_clk``
+period (4,069 ps), since the pin is asynchronous and the chip samples
+``reg_ack`` on ``reg_clk``. The outside takes ``reg_ack``'s 1,830 ps output
+budget from that bound, which leaves 2,239 ps from the pin through the
+synchronizer's clear and the gate to the port. The held address, write flag and write data are never reset, and
 change only when a new request is registered, so a write that the core is
 executing completes intact or does not happen. The core half of the crossing is
 reset by the register-port reset synchronized into ``core_clk``.

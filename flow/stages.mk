@@ -1,5 +1,5 @@
 # ==============================================================
-# stages.mk : clock tree, routing, finish, views and sign-off
+# stages.mk : clock tree, routing, finish and sign-off
 # ==============================================================
 
 # The stage scripts take their build folder from the environment.
@@ -7,7 +7,7 @@ export BUILD
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views signoff
+.PHONY: cts route eco finish signoff signoff-outline
 
 # --------------------------------------------------------------
 # Clock tree
@@ -81,48 +81,25 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	mv $(BUILD)/final/final.stream.gds $@
 
 # --------------------------------------------------------------
-# Hand-off views
-# --------------------------------------------------------------
-
-VIEW_CORNERS := ss tt ff
-
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tfoe_$(corner).lib) \
-       $(BUILD)/views/tfoe.lef $(BUILD)/views/tfoe.sdc $(BUILD)/views/tfoe.v $(BUILD)/views/tfoe.gds
-
-# Each corner is written in a session of its own. With several corners
-# loaded, every model gets the slow corner's clock-to-output.
-$(eval $(call inputs,views,flow/scripts/finish.tcl constraints/func.sdc))
-$(BUILD)/views/tfoe_%.lib: $(BUILD)/final/final.odb $(BUILD)/inputs/views.sha256
-	mkdir -p $(BUILD)/views
-	VIEW_CORNER=$* $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/views/views_$*.log
-
-$(BUILD)/views/tfoe.lef: $(BUILD)/views/tfoe_ss.lib
-
-$(BUILD)/views/tfoe.sdc: constraints/func.sdc
-	mkdir -p $(BUILD)/views
-	cp $< $@
-
-$(BUILD)/views/tfoe.v: $(BUILD)/final/final.odb
-	mkdir -p $(BUILD)/views
-	cp $(BUILD)/final/final.v $@
-
-$(BUILD)/views/tfoe.gds: $(BUILD)/final/final.gds
-	mkdir -p $(BUILD)/views
-	cp $< $@
-
-# --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
 
 # Every check runs even when one before it fails, and the target fails
-# if any of them did.
-signoff: finish views
+# if any of them did. The reduced outline's sign-off compares it with
+# the base outline's final database, so the base comes first.
+signoff:
 	status=0; \
-	signoff run signoff/tfoe.toml --out build/signoff/tfoe || status=1; \
+	$(MAKE) --no-print-directory OUTLINE=base signoff-outline || status=1; \
+	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline || status=1; \
 	python3 scripts/scan_shift.py || status=1; \
 	scripts/four_state.sh || status=1; \
-	CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
-	CHECK_DB=$(BUILD)/route/tfoe_route.odb CHECK_SPEF=$(BUILD)/route/tfoe_route.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+signoff-outline: finish views
+	status=0; \
+	signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) || status=1; \
+	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
+	CHECK_DB=$(BUILD)/eco/tfoe_eco.odb CHECK_SPEF=$(BUILD)/eco/tfoe_eco.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------

@@ -19,8 +19,13 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x34 = 1.2 }
 # Clocks
 # --------------------------------------------------------------
 
+# The longest bound is one reg_clk period: a path from the asynchronous
+# reg_rst_n to reg_ack ends on a port timed on reg_clk with 1.83 ns
+# outside, so a bound of one core_clk period leaves it no time at all.
+# Crossings into core_clk are still bounded to one core_clk period in
+# the constraints.
 [timing]
-max_delay_ns = 0.9042
+max_delay_ns = 4.069
 
 [[timing.clock]]
 name           = "core_clk"
@@ -85,3 +90,13 @@ max    = 46000
 figure = "report_latency_margin"
 value  = "bench_report_latency - 2304 * bench_passes"
 max    = 6500
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+
+# Base outline at RTL freeze: W = 207.36 um, the side that gives 50%
+# utilization of the notched core. The figure is the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max    = 43000

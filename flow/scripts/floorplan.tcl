@@ -2,8 +2,14 @@
 # floorplan.tcl : notched die, macros, pins, taps and power grid
 # ==============================================================
 
+# Both outlines start from the base outline's scan netlist.
 read_db build/tfoe/scan/tfoe_scan.odb
 source flow/scripts/libraries.tcl
+
+set build build/tfoe
+if {[info exists ::env(BUILD)]} { set build $::env(BUILD) }
+set outline base
+if {[info exists ::env(OUTLINE)]} { set outline $::env(OUTLINE) }
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -40,20 +46,33 @@ proc to_dbu {value} {
 set W [snap $::env(W) $row_height]
 if {abs($W - $::env(W)) > 1e-6} { fail "W = $::env(W) is not a multiple of the row height" }
 
+set notch_x [snap [expr {0.30 * $W}] $site_width]
+set notch_y [snap [expr {0.65 * $W}] $row_height]
+set strip_x [snap [expr {0.96 * $W}] $site_width]
+
 # The core sits two rows inside the die, so that the outer rails and
-# their vias stay inside it.
+# their vias stay inside it. The reduced outline gives the strip away:
+# its east edge is 0.96W rounded down to the 1 nm manufacturing grid,
+# and its core ends where the rows end in both outlines.
 set margin [expr {2 * $row_height}]
 set core_top [expr {$W - $margin}]
-initialize_floorplan -die_area "0 0 $W $W" -core_area "$margin $margin $core_top $core_top" -site asap7sc7p5t
+switch $outline {
+  base    {
+    set die_east  $W
+    set core_east $core_top
+  }
+  reduced {
+    set die_east  [expr {floor(0.96 * $W * 1000 + 1e-6) / 1000.0}]
+    set core_east $strip_x
+  }
+  default { fail "unknown outline $outline" }
+}
+initialize_floorplan -die_area "0 0 $die_east $W" -core_area "$margin $margin $core_east $core_top" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 # --------------------------------------------------------------
 # Notch and east strip
 # --------------------------------------------------------------
-
-set notch_x [snap [expr {0.30 * $W}] $site_width]
-set notch_y [snap [expr {0.65 * $W}] $row_height]
-set strip_x [snap [expr {0.96 * $W}] $site_width]
 
 # Rows in the notch's height start at its east edge, and every row
 # ends at the strip, so that no tap or cell is ever put in either. The
@@ -77,9 +96,11 @@ foreach layer [$tech getLayers] {
   odb::dbObstruction_create $block $layer 0 [to_dbu $notch_y] [to_dbu $notch_x] [to_dbu $W]
 }
 
-# The strip goes to the east neighbor in the reduced outline, so it
-# holds the east pins and their wires only.
-odb::dbBlockage_create $block [to_dbu $strip_x] 0 [to_dbu $W] [to_dbu $W]
+# The strip goes to the east neighbor in the reduced outline, so in
+# the base outline it holds the east pins and their wires only.
+if {$outline eq "base"} {
+  odb::dbBlockage_create $block [to_dbu $strip_x] 0 [to_dbu $W] [to_dbu $W]
+}
 
 # --------------------------------------------------------------
 # Macros
@@ -172,7 +193,7 @@ proc place_ports {ports edge from to} {
   foreach port $ports {
     switch $edge {
       west  { place_pin -pin_name $port -layer M4 -location [list 0 $position]  -pin_size {0.240 0.024} -force_to_die_boundary }
-      east  { place_pin -pin_name $port -layer M4 -location [list $W $position] -pin_size {0.240 0.024} -force_to_die_boundary }
+      east  { place_pin -pin_name $port -layer M4 -location [list $::die_east $position] -pin_size {0.240 0.024} -force_to_die_boundary }
       south { place_pin -pin_name $port -layer M5 -location [list $position 0]  -pin_size {0.024 0.240} -force_to_die_boundary }
       north { place_pin -pin_name $port -layer M5 -location [list $position $W] -pin_size {0.024 0.240} -force_to_die_boundary }
     }
@@ -268,7 +289,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$inst getOrient] ni {R0 MY}} { fail "[$inst getName] is [$inst getOrient]" }
-  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [to_dbu $W] || [$box yMax] > [to_dbu $W]} {
+  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [to_dbu $die_east] || [$box yMax] > [to_dbu $W]} {
     fail "[$inst getName] leaves the die"
   }
   if {[$box xMin] % [to_dbu $site_width] != 0 || [$box yMin] % [to_dbu $row_height] != 0} {
@@ -307,12 +328,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization is taken over the notched core of the plan, 0.895 W^2.
-set core_area [expr {0.895 * $W * $W}]
+# Utilization is taken over the notched core of the plan, 0.895 W^2,
+# or 0.855 W^2 in the reduced outline.
+set core_share [dict get {base 0.895 reduced 0.855} $outline]
+set core_area [expr {$core_share * $W * $W}]
 set rule_side [expr {sqrt(($cell_area + $macro_area) / 0.5 / 0.895)}]
 
-set report [open build/tfoe/floorplan/floorplan.rpt w]
+set report [open $build/floorplan/floorplan.rpt w]
+puts $report [format "Outline               %8s" $outline]
 puts $report [format "Die side W            %8.2f um" $W]
+puts $report [format "Die                   %8.3f x %.3f um" $die_east $W]
 puts $report [format "W by the 50%% rule     %8.2f um" $rule_side]
 puts $report [format "Notch                 %8.2f x %.2f um" $notch_x [expr {$W - $notch_y}]]
 puts $report [format "Notched core area     %8.1f um2" $core_area]
@@ -321,6 +346,6 @@ puts $report [format "Tap area              %8.1f um2" $tap_area]
 puts $report [format "Macro area            %8.1f um2" $macro_area]
 puts $report [format "Utilization           %8.1f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $report
-puts [exec cat build/tfoe/floorplan/floorplan.rpt]
+puts [exec cat $build/floorplan/floorplan.rpt]
 
-write_db build/tfoe/floorplan/tfoe_floorplan.odb
+write_db $build/floorplan/tfoe_floorplan.odb

@@ -2,7 +2,10 @@
 # global_place.tcl : port buffers and global placement
 # ==============================================================
 
-read_db build/tfoe/floorplan/tfoe_floorplan.odb
+set build build/tfoe
+if {[info exists ::env(BUILD)]} { set build $::env(BUILD) }
+
+read_db $build/floorplan/tfoe_floorplan.odb
 source flow/scripts/libraries.tcl
 source $platform_dir/setRC.tcl
 source flow/scripts/read_constraints.tcl
@@ -39,4 +42,4 @@ set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max
 report_tns
 
-write_db build/tfoe/place/tfoe_global.odb
+write_db $build/place/tfoe_global.odb

@@ -2,7 +2,10 @@
 # place.tcl : timing repair and detailed placement
 # ==============================================================
 
-read_db build/tfoe/place/tfoe_global.odb
+set build build/tfoe
+if {[info exists ::env(BUILD)]} { set build $::env(BUILD) }
+
+read_db $build/place/tfoe_global.odb
 source flow/scripts/libraries.tcl
 source $platform_dir/setRC.tcl
 source flow/scripts/read_constraints.tcl
@@ -34,7 +37,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db build/tfoe/place/tfoe_place.odb
+write_db $build/place/tfoe_place.odb
 
 # --------------------------------------------------------------
 # Timing
@@ -43,7 +46,7 @@ write_db build/tfoe/place/tfoe_place.odb
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-set reports build/tfoe/place
+set reports $build/place
 
 # Path and limit reports
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
