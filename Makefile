@@ -52,7 +52,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 .PHONY: synth scan floorplan global-place place ci-flow early \
         check-floorplan check-floorplan-fault density-map test test-function test-early \
-        test-checks scan-shift scan-shift-fault four-state four-state-fault
+        test-checks scan-shift scan-shift-fault four-state four-state-fault ci-flows
 
 # --------------------------------------------------------------
 # Synthesis
@@ -132,18 +132,22 @@ $(BUILD)/place/tfoe_place.odb: $(BUILD)/place/tfoe_global.odb $(BUILD)/inputs/pl
 # --------------------------------------------------------------
 
 ci-flow: global-place
-	CHECK_DB=$(BUILD)/place/tfoe_global.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/place/tfoe_global.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/place/tfoe_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# A copy of the placed database with a snapshot bank turned R180 and
-# est_valid moved to the north edge must fail on both counts.
+# A copy of the placed database with a snapshot bank turned R180,
+# est_valid on the north edge, rpt_valid on the notch's east edge and
+# reg_irq 1 um in from the east edge must fail on each count.
 check-floorplan-fault: place
 	$(OPENROAD) flow/scripts/floorplan_fault.tcl
-	! CHECK_DB=build/flow/fault/tfoe_fault.odb $(OPENROAD) scripts/check_floorplan.tcl | tee build/flow/fault/check.log
-	grep -q "is R180" build/flow/fault/check.log
-	grep -q "est_valid at .* is off the west span" build/flow/fault/check.log
+	! CHECK_OUTLINE=$(OUTLINE) CHECK_DB=build/flow/fault/$(OUTLINE)/tfoe_fault.odb $(OPENROAD) scripts/check_floorplan.tcl | tee build/flow/fault/$(OUTLINE)/check.log
+	grep -q "is R180" build/flow/fault/$(OUTLINE)/check.log
+	grep -q "est_valid at .* is off the west span" build/flow/fault/$(OUTLINE)/check.log
+	grep -q "rpt_valid at .* is on the notch's east edge" build/flow/fault/$(OUTLINE)/check.log
+	grep -q "reg_irq at .* is off the east span" build/flow/fault/$(OUTLINE)/check.log
+	test $(OUTLINE) = base || grep -q "reg_irq at x = .* is not on the east edge" build/flow/fault/$(OUTLINE)/check.log
 
 # Placement density in 10 um bins and in the north band
 density-map: place
@@ -181,8 +185,12 @@ four-state-fault: $(RTL_FILES) tb/four_state_tb.sv
 # The function checks and the flow run side by side: 6 threads for the
 # simulations, 8 for the flow.
 test:
-	$(MAKE) -j2 test-function ci-flow
+	$(MAKE) -j2 test-function ci-flows
 	$(MAKE) test-early test-checks
+
+ci-flows:
+	$(MAKE) OUTLINE=base ci-flow
+	$(MAKE) OUTLINE=reduced ci-flow
 
 test-function:
 	python3 -m pytest -q tests
@@ -193,6 +201,7 @@ test-early: ci-flow
 
 test-checks: ci-flow
 	$(MAKE) four-state four-state-fault scan-shift scan-shift-fault check-floorplan-fault
+	$(MAKE) OUTLINE=reduced check-floorplan-fault
 
 -include flow/stages.mk
 -include flow/views.mk

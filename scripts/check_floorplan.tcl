@@ -2,21 +2,37 @@
 # check_floorplan.tcl : placed database held to the floorplan plan
 # ==============================================================
 
-set database_file build/tfoe/place/tfoe_place.odb
+set outline base
+if {[info exists ::env(CHECK_OUTLINE)]} { set outline $::env(CHECK_OUTLINE) }
+if {$outline ni {base reduced}} {
+  puts "ERROR: outline '$outline' is neither base nor reduced"
+  puts "FLOORPLAN CHECK FAILED"
+  exit 1
+}
+
+set database_file [dict get {base build/tfoe/place/tfoe_place.odb reduced build/tfoe_reduced/place/tfoe_place.odb} $outline]
 if {[info exists ::env(CHECK_DB)]} { set database_file $::env(CHECK_DB) }
+if {![file readable $database_file]} {
+  puts "ERROR: cannot read $database_file"
+  puts "FLOORPLAN CHECK FAILED"
+  exit 1
+}
 
 read_db $database_file
 
+# The height is W in both outlines, since only the east edge moves.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
-set W     [expr {[$die dx] / double($dbu)}]
+set W     [expr {[$die dy] / double($dbu)}]
 # Snapping to sites, rows and the SRAM pin tracks moves edges by up to
 # 0.6 um from their fractions of W.
 set tolerance 0.6
 
 set failures 0
+set checks 0
 proc verdict {name faults} {
+  incr ::checks
   if {[llength $faults] == 0} {
     puts [format "PASS  %s" $name]
     return
@@ -49,7 +65,26 @@ proc overlaps {a b} {
   return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
 
-puts "Floorplan check of $database_file, W = $W um"
+puts "Floorplan check of $database_file, $outline outline, W = $W um"
+
+# --------------------------------------------------------------
+# Die
+# --------------------------------------------------------------
+
+# The reduced east edge is 0.96W rounded down to the 1 nm grid.
+switch $outline {
+  base    { set east_edge [$die yMax] }
+  reduced { set east_edge [expr {int(floor(0.96 * $W * 1000 + 1e-6)) * $dbu / 1000}] }
+}
+
+set faults {}
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+  lappend faults [format "die starts at (%.3f, %.3f), not at the origin" [um [$die xMin]] [um [$die yMin]]]
+}
+if {[$die xMax] != $east_edge} {
+  lappend faults [format "die is %.3f um wide, not %.3f um as the %s outline" [um [$die dx]] [um $east_edge] $outline]
+}
+verdict "die of the $outline outline" $faults
 
 # Cells from global placement are off the site grid. Where cells lie is
 # judged only once every cell is on a site, after detailed placement.
@@ -95,16 +130,22 @@ odb::read_db $scan_db build/tfoe/scan/tfoe_scan.odb
 lassign [instance_area [[$scan_db getChip] getBlock]] scan_cells scan_taps scan_macros
 lassign [instance_area $block] placed_cells placed_taps placed_macros
 
-set notched_core [expr {0.895 * $W * $W}]
-set planned [expr {100.0 * ($scan_cells + $scan_macros) / $notched_core}]
-set placed  [expr {100.0 * ($placed_cells + $placed_taps + $placed_macros) / $notched_core}]
+# W is sized on the base core in both outlines. The reduced core is
+# 0.855 W^2 and may reach 56%.
+set core_share [dict get {base 0.895 reduced 0.855} $outline]
+set utilization_limit [dict get {base 52.0 reduced 56.0} $outline]
+set planned [expr {100.0 * ($scan_cells + $scan_macros) / (0.895 * $W * $W)}]
+set placed  [expr {100.0 * ($placed_cells + $placed_taps + $placed_macros) / ($core_share * $W * $W)}]
 set growth  [expr {100.0 * ($placed_cells / $scan_cells - 1.0)}]
-puts [format "      planned %.1f%%, placed %.1f%% with taps, cell growth %.1f%%" $planned $placed $growth]
+puts [format "      planned %.1f%%, placed %.1f%% of %.3f W^2 with taps, cell growth %.1f%%" \
+  $planned $placed $core_share $growth]
 
 set faults {}
 if {abs($planned - 50.0) > 1.5} { lappend faults [format "scan netlist fills %.1f%% of the notched core, not 50%%" $planned] }
 if {$growth > 15.0} { lappend faults [format "cell area grew %.1f%% from the scan netlist" $growth] }
-if {$placed > 52.0} { lappend faults [format "placed utilization is %.1f%%, above 52%%" $placed] }
+if {$placed > $utilization_limit} {
+  lappend faults [format "placed utilization is %.1f%%, above %.0f%%" $placed $utilization_limit]
+}
 verdict "utilization at the planned value" $faults
 
 # --------------------------------------------------------------
@@ -168,13 +209,39 @@ if {!$notch_found} {
 }
 verdict "notch blockage" $faults
 
-set faults {}
-if {!$strip_found} { lappend faults "no placement blockage over the east strip" }
-set strip_x [expr {0.96 * $W + $tolerance}]
-foreach inst [$block getInsts] {
-  if {[judged $inst] && [um [[$inst getBBox] xMax]] > $strip_x} { lappend faults "[$inst getName] lies east of 0.96W" }
+if {$outline eq "base"} {
+  set faults {}
+  if {!$strip_found} { lappend faults "no placement blockage over the east strip" }
+  set strip_x [expr {0.96 * $W + $tolerance}]
+  foreach inst [$block getInsts] {
+    if {[judged $inst] && [um [[$inst getBBox] xMax]] > $strip_x} { lappend faults "[$inst getName] lies east of 0.96W" }
+  }
+  verdict "east strip kept free" $faults
 }
-verdict "east strip kept free" $faults
+
+# The reduced die ends at 0.96W, so nothing may pass it. Global
+# placement leaves cells up to about 50 nm past the core edge, which
+# detailed placement removes, so cells are judged as elsewhere.
+if {$outline eq "reduced"} {
+  set faults {}
+  foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] > $east_edge} { lappend faults "row [$row getName] ends east of 0.96W" }
+  }
+  foreach inst [$block getInsts] {
+    if {[judged $inst] && [[$inst getBBox] xMax] > $east_edge} { lappend faults "[$inst getName] lies east of 0.96W" }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match reg_* [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if {[$box xMax] != $east_edge} {
+        lappend faults [format "%s at x = %.3f um is not on the east edge at %.3f um" \
+          [$bterm getName] [um [$box xMax]] [um $east_edge]]
+      }
+    }
+  }
+  verdict "nothing east of 0.96W, east pins on the new edge" $faults
+}
 
 set faults {}
 foreach inst [$block getInsts] {
@@ -237,6 +304,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict "pins on their sides and spans" $faults
+
+# A pin box that reaches the notch, its edges included, fails. Supply
+# pins count too. Without a notch blockage the planned notch is used.
+if {$notch_found} {
+  set notch_box [list [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]
+} else {
+  set notch_box [list 0 [expr {round(0.65 * $W * $dbu)}] [expr {round(0.30 * $W * $dbu)}] [$die yMax]]
+}
+lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
+
+set faults {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box xMax] < $notch_x0 || [$box xMin] > $notch_x1 || [$box yMax] < $notch_y0 || [$box yMin] > $notch_y1} continue
+      if {[$box xMin] <= $notch_x1 && [$box xMax] >= $notch_x1} {
+        set where "on the notch's east edge"
+      } elseif {[$box yMin] <= $notch_y0 && [$box yMax] >= $notch_y0} {
+        set where "on the notch's south edge"
+      } else {
+        set where "in the notch"
+      }
+      lappend faults [format "%s at (%.3f, %.3f) on %s is %s" [$bterm getName] \
+        [um [$box xMin]] [um [$box yMin]] [[$box getTechLayer] getName] $where]
+    }
+  }
+}
+verdict "no pin on the notch edges" $faults
 
 # --------------------------------------------------------------
 # Macros
@@ -412,7 +507,7 @@ verdict "signal routing on M1 to M7" $faults
 # --------------------------------------------------------------
 
 if {$failures > 0} {
-  puts "FLOORPLAN CHECK FAILED: $failures of 8 checks"
+  puts "FLOORPLAN CHECK FAILED: $failures of $checks checks"
   exit 1
 }
 puts "FLOORPLAN CHECK PASSED"

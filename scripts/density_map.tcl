@@ -117,8 +117,9 @@ for {set row 0} {$row < $bin_rows} {incr row} {
   }
 }
 
-# North band: east of the notch and above the highest macro, up to the
-# east strip. The band's rows start at the notch's east edge.
+# North band: east of the notch and above the highest macro, up to
+# 0.96W, where the rows end in both outlines. The band's rows start at
+# the notch's east edge.
 set macro_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}] }

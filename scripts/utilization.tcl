@@ -91,6 +91,18 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 if {$core_area <= 0.0} { give_up "$database_file has no core area" }
 
+# W is the die height in both outlines. The width tells the outlines
+# apart: W, or 0.96W rounded down to 1 nm in the reduced one.
+set W [expr {double([$die dy]) / $dbu}]
+switch $outline {
+  base    { set die_width [$die dy] }
+  reduced { set die_width [expr {int(floor(0.96 * $W * 1000 + 1e-6)) * $dbu / 1000}] }
+}
+if {[$die dx] != $die_width} {
+  give_up [format "die is %.3f um wide, not %.3f um as the %s outline with W = %.2f um" \
+    [expr {double([$die dx]) / $dbu}] [expr {double($die_width) / $dbu}] $outline $W]
+}
+
 # The notch is the hard placement blockage on the northwest corner of
 # the die. Only its part inside the core box is taken off.
 set notches {}
@@ -122,6 +134,7 @@ set growth      [expr {100.0 * ([dict get $placed cell] / [dict get $reference c
 set slvt_share  [expr {100.0 * [dict get $placed slvt_count] / [dict get $placed cell_count]}]
 
 puts "Utilization of $database_file, $outline outline"
+puts [format "  Die                 %10.3f x %.3f um" [expr {double([$die dx]) / $dbu}] $W]
 puts [format "  Core box            %10.1f um2" $core_area]
 puts [format "  Notch in core       %10.1f um2" $notch_area]
 puts [format "  Notched core        %10.1f um2" $notched_core]
