@@ -62,10 +62,12 @@
       "+test=points",
       "+test=carriers",
       "+test=edges",
+      "+test=lanes",
       "+test=framing",
       "+test=backpressure",
       "+test=core_reset",
       "+test=reg_reset",
+      "+test=reset_sweep",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

@@ -30,14 +30,14 @@ R4     A peak at -8.25 steps fell outside a saturating field, and a         medi
 R5     (-32768, -32768) times its own conjugate wrapped                     low       the conjugate product saturates                               bench run ``edges``               covered
 R6     An all-zero pair gave a 0/0 interpolation                            medium    a zero denominator gives no fraction, quality 0 and an       bench run ``edges``               covered
                                                                                       unchanged filter
-R7     A core reset next to a completed access left a short completion      high      the core half of the crossing is reset only by the           bench run ``core_reset``          partly
-       pulse                                                                          register-port reset and executes nothing while the core is
+R7     A core reset next to a completed access left a short completion      high      the core half of the crossing is reset only by the           bench runs ``core_reset``,        covered
+       pulse                                                                          register-port reset and executes nothing while the core is   ``reset_sweep``
                                                                                       in reset
 R8     A missing ``last`` dropped the next set too, and the discard rule    medium    resynchronize at point 0 and occasion 0 after a boundary;    bench runs ``framing``,           covered
        at reset lost a set or raised a false error                                    ingest leaves reset as after a boundary                       ``core_reset``
 R9     A beat or report word could be handed over at the edge where the     high      ``est_ready`` and ``rpt_valid`` gated by the asynchronously  bench run ``core_reset``;         covered
        core reset is applied                                                          asserted reset, bounded by ``set_max_delay``                 sign-off ``constrained``
-R10    The east band overlapped the array and left the register port no     high      correlation row moved west; register port in its own pocket  floorplan check on both           partly
+R10    The east band overlapped the array and left the register port no     high      correlation row moved west; register port in its own pocket  floorplan check on both           covered
        room in the reduced outline                                                    from 0.886W to 0.96W                                         outlines
 R11    The 15% growth budget was mostly taken by hold buffers on the SRAM   high      growth measured at every routed run; SRAM clock pins hung    utilization and growth script     covered
        inputs and by taps                                                             about 60 ps early on the register tree                       at every routed run
@@ -73,16 +73,12 @@ S5     The 15% growth rule alone lets the reduced outline reach 56.4%       high
                                                                                       less a margin, beside the growth budget
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
-The partly covered rows are listed below with what is still missing.
-
-=====  ==========================================================================
-ID     Missing cover
-=====  ==========================================================================
-R7     the top-level run resets the core during one pending read; a sweep of the
-       reset over every phase of a read and a write is not part of the kept tests
-R10    the floorplan check passes on the base outline; the reduced outline is not
-       built
-=====  ==========================================================================
+R7 rests on the bench run ``reset_sweep``, which resets the core at each
+``core_clk`` cycle of one register read and one register write, and the
+register port at each ``reg_clk`` cycle of them, each followed by an access in
+the first cycle after release (verification plan, section 5). R10 rests on
+``make check-floorplan`` and its fault case on the placed database of each
+outline, which CI runs on the global placement of both.
 
 R13 rests on the density map of the placed database (``make density-map``,
 ``scripts/density_map.tcl``), read on place-4 and again on the placement of

@@ -59,7 +59,8 @@ report of a completed set is received before it. REG_RESET changes no report.
 
 The testbench has the runs listed below, selected by ``+test=NAME``. Each run
 reads the case of its name, except ``backpressure``, which reads
-``points`` because its sets give one, two and three report words.
+``points`` because its sets give one, two and three report words, and
+``reset_sweep``, which reads no case.
 
 ==============  ====================================================================================
 Run             Content
@@ -73,6 +74,8 @@ carriers        two interleaved carriers with different offsets (R3); offsets of
                 frequency steps (R4); filter shift changes
 edges           full-scale estimates of (-32768, -32768) (R5); an all-zero pair (R6); peaks at
                 d = 0 and d = 127; COMMAND.CLEAR
+lanes           one three-point set whose pairs tie seven delays, one in every lane, so that an
+                error of one unit in any lane's rotated terms moves a peak (section 4)
 framing         each kind of framing error, a missing ``last`` on a set's final beat and
                 resynchronization (R8); IRQ_STATUS, IRQ_ENABLE and DROP_COUNT
 backpressure    the points case at full rate with ``rpt_ready`` held low until the report FIFO is
@@ -82,24 +85,118 @@ core_reset      core reset in mid-traffic with a set starting and a register acc
                 clock gate is closed
 reg_reset       register-port reset during traffic and during an access, with an access in the
                 first cycle after it
+reset_sweep     core reset and register-port reset of the minimum length at every cycle of a read
+                and of a write, each followed by an access in the first cycle after it (R7,
+                section 5)
 registers       every register's reset value and access type, W1C against a new event, unmapped
                 addresses
 ==============  ====================================================================================
 
-4. Mutants that survive
+4. Lane arithmetic
+==================
+
+An error of one unit in a rotated term (specification, section 3.4) reaches a
+report only when the term lies on its rounding edge, the accumulator on a
+truncation edge of the entry, and the entry at the peak. The channels of the
+other cases meet all three too rarely, so the ``lanes`` case is built from the
+products up. Each compared point carries seven paths, one at a delay of every
+lane. The delays are 16 apart, which keeps the paths orthogonal over 768
+subcarriers, and d - 64 is odd, so the terms of every tied delay use every
+entry of the sine table. The four occasions are equal, so S(8) is exactly four
+times the entry. Every tied entry has both parts at 2200 in magnitude, the
+seven magnitudes at f = 8 are equal, and the peak search takes the smallest
+delay.
+
+Each pair shows term errors of one sign. An entry that moves by one unit of
+that sign takes magnitude from the smallest delay, or gives magnitude to any
+other tied delay, so the peak moves by a multiple of 16 delays and the time
+field by a multiple of 128. The two pairs are listed below, with the lane of each delay
+in parentheses.
+
+====  =======================================  =====  =================  ==========  ==============
+Pair  Tied delays (lane)                       Sign   Entry parts        A mod 128   Term edge
+====  =======================================  =====  =================  ==========  ==============
+1     13 (6), 29 (1), 45 (3), 61 (5), 77 (0),  +1     -2200 at d = 13,   127         2^14 - 1
+      93 (2), 109 (4)                                 +2200 elsewhere
+2     19 (5), 35 (0), 51 (2), 67 (4), 83 (6),  -1     +2200 at d = 19,   0           0
+      99 (1), 115 (3)                                 -2200 elsewhere
+====  =======================================  =====  =================  ==========  ==============
+
+The term edge is the value of (t + 2^13) mod 2^14 for a rotated part t. For
+each tied delay and part, 46 to 49 subcarriers are moved by at most 150 units
+onto that edge, and 94 to 112 other subcarriers set the fourteen accumulators
+of the pair exactly. The reference point is (-32768, -32768) on every
+subcarrier, so the compared estimate (Pi - Pr, 1 - Pr - Pi) gives the product
+(Pr, Pi) exactly, with parts up to 20,846. The generator checks the edges and
+the accumulators, and checks in the model that every tied entry, moved by one
+unit of the pair's sign in any occasion, changes the time field.
+
+Mutant 25 of the sign-off draw forces a carry that is always 0 in the product
+k3 of lane 6, which takes 16 from every real rotated term of that lane. The
+real terms of delay 83 in pair 2 drop below their edge, the entry of delay 83
+grows in magnitude, and pair 2 reports time 152 (d = 83) in place of -360
+(d = 19).
+
+5. Reset sweep
+==============
+
+The ``reset_sweep`` run resets each domain in turn at every cycle of one
+access, with the pin low for the minimum of three cycles of its clock
+(specification, section 6.2). Every access is to CTRL. Before each step CTRL
+is written with 0x351, the swept write writes 0x236, and the reset value is
+0x422. The run first times an undisturbed read and write, which take 40
+``core_clk`` cycles from the ``reg_clk`` falling edge ahead of the request to
+the end of the handshake, and 8 ``reg_clk`` cycles from the request.
+
+``core_rst_n`` falls at each ``core_clk`` falling edge of that span and two
+more, so the first steps reset the core before the request rises. The next
+access starts in the first ``reg_clk`` cycle after the release, or when the
+swept handshake ends if that is later. ``reg_rst_n`` falls at each
+``reg_clk`` falling edge from one after the request to one past the end of
+the handshake. In one pass the host withdraws the request with the pin, and
+the next access starts with the release. In a second pass, which also starts
+at the edge of the request, the host holds the request over the reset.
+Every step ends with two reads of CTRL, which must agree.
+
+The outcomes that the run accepts follow the reset table of the interface
+description (section 3) and are listed below.
+
+==========================  ======  =============================  ====================================================
+Reset                       Access  Accepted outcome               Further rule
+==========================  ======  =============================  ====================================================
+core                        read    0x351 (ran before the reset)   0x422 when the request rose after the pin fell;
+                                    or 0x422 (ran after it)        0x351 when ``reg_ack`` rose before the pin fell;
+                                                                   with 0x422, ``reg_ack`` rises after the release;
+                                                                   CTRL reads 0x422 afterwards
+core                        write   CTRL reads 0x422 (ran before   0x236 when the request rose after the pin fell;
+                                    the reset) or 0x236 (ran       0x422 when ``reg_ack`` rose before the pin fell;
+                                    after it)                      with 0x236, ``reg_ack`` rises after the release
+register port, withdrawn    read    CTRL reads 0x351               a read acknowledged before the pin returns 0x351
+register port, withdrawn    write   CTRL reads 0x351 (not run) or  0x236 when ``reg_ack`` rose before the pin fell
+                                    0x236 (run)
+register port, held         read    runs again after the release   returns 0x351
+register port, held         write   runs again after the release   CTRL reads 0x236
+==========================  ======  =============================  ====================================================
+
+The monitors of the testbench check throughout that ``reg_ack`` is low while
+``reg_rst_n`` is low and never rises without a request. Each core sweep must
+see both outcomes, or it has not spanned the access. On the RTL the read ran
+before the reset at 34 of 42 steps and the write at 33, and no check failed.
+
+6. Mutants that survive
 =======================
 
-The sign-off mutant draw catches 28 of 30 mutants over all modules and 18 of
-20 in control logic, above both bars. The survivors are listed below with
-what was found for each.
+The sign-off mutant draw, measured with ``signoff run signoff/tfoe.toml
+--only design,bench,coverage,mutants`` on the eleven runs above, catches 29
+of 30 mutants over all modules and 18 of 20 in control logic, above both bars.
+Without the ``lanes`` and ``reset_sweep`` runs it caught 28 of 30 and 18 of
+20. Mutant 25, one carry bit of a lane-6 partial-product compressor stuck at
+1, survived until the ``lanes`` run (section 4) and is now caught by it. The
+survivors are listed below with what was found for each.
 
 ======  ==========================================  ================================================================
 Number  Mutant                                      Finding
 ======  ==========================================  ================================================================
-25      one carry bit of a lane-6 partial product   shifts one rounded term by one unit now and then; the error
-        compressor stuck at 1                       reaches a report only when it crosses a truncation boundary of
-                                                    the entry and then moves a peak fraction, which the cases rarely
-                                                    do. No top-level test is known that shows it reliably.
 27      exponent slot compare stuck at 1            equivalent in use: the slot in question is the last point's, and
                                                     writing it at every point's end leaves the last point's exponent
                                                     in it, as before

@@ -12,6 +12,8 @@ import time
 from dataclasses import dataclass
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import tfoe_model as model  # noqa: E402
 
@@ -655,6 +657,216 @@ def case_registers(case):
     case.read(model.ADDRESS_IRQ_STATUS, 0)
 
 
+# ------------------------------------------------------------
+# lanes
+# ------------------------------------------------------------
+
+# Each compared point carries seven paths, one at a delay of every lane, 16
+# apart so that their correlations do not leak into each other over 768
+# subcarriers. All occasions are equal, so every tied delay peaks at f = 8 with
+# the same entry (+-LANE_ENTRY, +-LANE_ENTRY) and the peak search takes the
+# smallest. The sign is that of the term errors the pair shows.
+LANE_TIES = [
+    ([13, 29, 45, 61, 77, 93, 109], +1),
+    ([19, 35, 51, 67, 83, 99, 115], -1),
+]
+LANE_ENTRY = 2200
+LANE_REFERENCE = (-32768, -32768)
+TERM_ROUND = 1 << 13
+TERM_STEP = 1 << 14
+TRIM_SPACING = 9
+MOVE_REACH = 300
+MOVE_LIMIT = 150
+TRIM_STEPS = 20000
+TRIM_MOVES = np.array([(1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (1, -1), (-1, 1), (-1, -1)],
+                      dtype=np.int64)
+
+
+def lane_trig(delay):
+    phase = model.lane_phase(delay)
+    return model.COSINE_TABLE[phase], model.SINE_TABLE[phase]
+
+
+def component_terms(real, imag, cosine, sine, component):
+    if component == 0:
+        return (real * cosine - imag * sine + TERM_ROUND) >> 14
+    return (real * sine + imag * cosine + TERM_ROUND) >> 14
+
+
+# An entry error of the shown sign makes the smallest tied delay lose magnitude
+# and any other gain it, which moves the peak in both cases.
+def tie_targets(delays, sign):
+    remainder = 127 if sign > 0 else 0
+    targets = []
+    for index, delay in enumerate(delays):
+        quadrant = -sign if index == 0 else sign
+        for component in range(2):
+            targets.append((delay, component, 128 * quadrant * LANE_ENTRY + remainder))
+    return targets
+
+
+def tie_signal(delays, sign):
+    gain = 128 * LANE_ENTRY * 16384 / (model.SUBCARRIERS * 2047)
+    subcarrier = np.arange(model.SUBCARRIERS)
+    signal = np.zeros(model.SUBCARRIERS, dtype=complex)
+    for index, delay in enumerate(delays):
+        quadrant = -sign if index == 0 else sign
+        signal += quadrant * gain * (1 + 1j) * np.exp(-2j * np.pi * subcarrier * (delay - 64) / 1024)
+    return np.round(signal.real).astype(np.int64), np.round(signal.imag).astype(np.int64)
+
+
+# Moves one product by the smallest step that puts the rotated term of one
+# target exactly on a rounding edge, so a term error of the shown sign changes
+# the term. Subcarriers where no target allows a small step are left for trim.
+def place_on_edges(real, imag, targets, sign):
+    edge = TERM_STEP - 1 if sign > 0 else 0
+    reach = np.arange(-MOVE_REACH, MOVE_REACH + 1)
+    trig = [lane_trig(delay) for delay, _, _ in targets]
+    groups = [[] for _ in targets]
+    trim = []
+
+    for k in range(model.SUBCARRIERS):
+        if k % TRIM_SPACING == TRIM_SPACING // 2:
+            trim.append(k)
+            continue
+        options = []
+        for index, (_, component, _) in enumerate(targets):
+            cosine, sine = int(trig[index][0][k]), int(trig[index][1][k])
+            first, second = (cosine, -sine) if component == 0 else (sine, cosine)
+            need = (edge - (real[k] * first + imag[k] * second + TERM_ROUND)) % TERM_STEP
+            for solved, free, swap in ((first, second, False), (second, first, True)):
+                if solved % 2 == 0:
+                    continue
+                step = ((need - reach * free) * pow(solved, -1, TERM_STEP)) % TERM_STEP
+                step = np.where(step >= TERM_STEP // 2, step - TERM_STEP, step)
+                cost = step * step + reach * reach
+                best = int(np.argmin(cost))
+                move = (int(reach[best]), int(step[best])) if swap else (int(step[best]), int(reach[best]))
+                options.append((len(groups[index]), int(cost[best]), index, move))
+        options = [option for option in options if option[1] <= MOVE_LIMIT ** 2]
+        if not options:
+            trim.append(k)
+            continue
+        _, _, index, move = min(options)
+        real[k] += move[0]
+        imag[k] += move[1]
+        groups[index].append(k)
+
+    return groups, trim
+
+
+def target_sums(real, imag, targets):
+    sums = []
+    for delay, component, _ in targets:
+        cosine, sine = lane_trig(delay)
+        sums.append(int(component_terms(real, imag, cosine, sine, component).sum()))
+    return np.array(sums)
+
+
+# Trim subcarriers take the accumulators to their exact targets: a least-squares
+# step first, then single-unit moves chosen greedily, with a random move when
+# none helps.
+def trim_sums(real, imag, targets, trim, rng):
+    subcarriers = np.array(trim)
+    cosine = np.array([lane_trig(delay)[0][subcarriers] for delay, _, _ in targets])
+    sine = np.array([lane_trig(delay)[1][subcarriers] for delay, _, _ in targets])
+    component = np.array([target[1] for target in targets])[:, None]
+    wanted = np.array([target[2] for target in targets])
+
+    def terms(real_part, imag_part):
+        rotated_real = (real_part * cosine - imag_part * sine + TERM_ROUND) >> 14
+        rotated_imag = (real_part * sine + imag_part * cosine + TERM_ROUND) >> 14
+        return np.where(component == 0, rotated_real, rotated_imag)
+
+    # Least squares
+    weights = np.concatenate([np.where(component == 0, cosine, sine),
+                              np.where(component == 0, -sine, cosine)], axis=1) / TERM_STEP
+    for _ in range(4):
+        residual = wanted - target_sums(real, imag, targets)
+        if np.abs(residual).max() <= 3:
+            break
+        step = weights.T @ np.linalg.solve(weights @ weights.T, residual)
+        real[subcarriers] += np.round(step[:len(trim)]).astype(np.int64)
+        imag[subcarriers] += np.round(step[len(trim):]).astype(np.int64)
+
+    # Unit moves
+    for _ in range(TRIM_STEPS):
+        residual = wanted - target_sums(real, imag, targets)
+        if not residual.any():
+            return
+        now = terms(real[subcarriers][None, :], imag[subcarriers][None, :])
+        change = np.stack([terms(real[subcarriers][None, :] + move[0],
+                                 imag[subcarriers][None, :] + move[1]) - now
+                           for move in TRIM_MOVES])
+        score = np.abs(residual[None, :, None] - change).sum(axis=1) - np.abs(residual).sum()
+        choice = np.unravel_index(np.argmin(score), score.shape)
+        if score[choice] >= 0:
+            near = np.argwhere(score <= 1)
+            choice = tuple(near[rng.randrange(len(near))])
+        real[subcarriers[choice[1]]] += TRIM_MOVES[choice[0]][0]
+        imag[subcarriers[choice[1]]] += TRIM_MOVES[choice[0]][1]
+    raise AssertionError("lanes: accumulator trim did not converge")
+
+
+# With the reference at (-32768, -32768) and both exponents 0, the estimate
+# (Pi - Pr, 1 - Pr - Pi) gives the product (Pr, Pi) exactly.
+def point_for_products(real, imag):
+    point = [(int(pi - pr), int(1 - pr - pi)) for pr, pi in zip(real, imag)]
+    assert all(-32768 <= part <= 32767 for estimate in point for part in estimate)
+    assert model.point_exponent(point) == 0
+    assert model.pair_products(point, [LANE_REFERENCE] * model.SUBCARRIERS, 0, 0) == \
+        list(zip(real.tolist(), imag.tolist()))
+    return point
+
+
+def tie_point(delays, sign, seed):
+    targets = tie_targets(delays, sign)
+    real, imag = tie_signal(delays, sign)
+    groups, trim = place_on_edges(real, imag, targets, sign)
+    trim_sums(real, imag, targets, trim, random.Random(seed))
+
+    # Terms on their edges and entries on a truncation edge
+    edge = TERM_STEP - 1 if sign > 0 else 0
+    for (delay, component, _), subcarriers in zip(targets, groups):
+        cosine, sine = lane_trig(delay)
+        exact = real * (cosine if component == 0 else sine) + imag * (-sine if component == 0 else cosine)
+        assert len(subcarriers) >= 30
+        assert all((exact[k] + TERM_ROUND) % TERM_STEP == edge for k in subcarriers)
+    assert (target_sums(real, imag, targets) == [target[2] for target in targets]).all()
+
+    # Seven-way tie, and every entry step of the shown sign in any occasion and
+    # lane moves the report
+    entries = model.correlate(list(zip(real.tolist(), imag.tolist())))
+    magnitudes = model.magnitude_map([entries] * model.OCCASIONS, [0] * model.OCCASIONS)
+    measured = model.peak_search(magnitudes)
+    assert (measured.peak_delay, measured.peak_frequency) == (delays[0], 8)
+    assert len({magnitudes[delay][8] for delay in delays}) == 1
+    for delay in delays:
+        for component in range(2):
+            for occasion in range(model.OCCASIONS):
+                moved = [list(entries) for _ in range(model.OCCASIONS)]
+                value = list(moved[occasion][delay])
+                value[component] += sign
+                moved[occasion][delay] = tuple(value)
+                changed = model.peak_search(model.magnitude_map(moved, [0] * model.OCCASIONS))
+                assert changed.time != measured.time, (delay, component, occasion)
+
+    return point_for_products(real, imag)
+
+
+def case_lanes(case):
+    carrier = 2
+    case.write(model.ADDRESS_CTRL, ctrl(3))
+
+    points = [[LANE_REFERENCE] * model.SUBCARRIERS]
+    points += [tie_point(delays, sign, index) for index, (delays, sign) in enumerate(LANE_TIES)]
+    case.beats(set_beats([points] * model.OCCASIONS, carrier, len(points)))
+
+    result = case.model.sets[-1]
+    peaks = [(m.peak_delay, m.peak_frequency) for m in result.measured.measurements]
+    assert peaks == [(delays[0], 8) for delays, _ in LANE_TIES], peaks
+
+
 CASES = {
     "workload": case_workload,
     "points": case_points,
@@ -664,6 +876,7 @@ CASES = {
     "core_reset": case_core_reset,
     "reg_reset": case_reg_reset,
     "registers": case_registers,
+    "lanes": case_lanes,
 }
 
 
@@ -752,7 +965,7 @@ def write_readme(directory, sizes):
         "the repository root. Each case is run through ``model/tfoe_model.py`` as it",
         "is written, and the generator stops when a set does not peak where its channel",
         "places it. The format is that of the verification plan (section 2), and the",
-        "``backpressure`` run reads the ``workload`` case. The following command",
+        "``backpressure`` run reads the ``points`` case. The following command",
         "replays the files through the model and reports any difference::",
         "",
         "    " + COMMAND + " --check",

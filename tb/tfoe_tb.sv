@@ -32,6 +32,8 @@ module tfoe_tb;
   localparam logic [23:0] ID_PREFIX         = 24'h54_4601;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0422;
   localparam logic [1:0]  IRQ_ENABLE_RESET  = 2'b01;
+  localparam logic [31:0] CTRL_HELD         = 32'h0000_0351;
+  localparam logic [31:0] CTRL_WRITTEN      = 32'h0000_0236;
 
   localparam real CORE_PERIOD_DEFAULT_NS = 0.9042;
   localparam real REG_HIGH_NS            = 2.034;
@@ -45,6 +47,9 @@ module tfoe_tb;
   localparam int PROBE_DELAY_CYCLES        = 4;
   localparam int IRQ_SETTLE_CYCLES         = 6;
   localparam int WAIT_TAIL_CYCLES          = 64;
+  localparam int CORE_RESET_MIN_CYCLES     = 3;
+  localparam int REG_RESET_MIN_CYCLES      = 3;
+  localparam int SWEEP_MARGIN_CYCLES       = 2;
 
   localparam longint OCCASION_LIMIT     = 46000;
   localparam longint PAIR_STREAM_CYCLES = 2304;
@@ -124,6 +129,7 @@ module tfoe_tb;
   bit    measure;
   bit    stalls;
   bit    probe_core_reset;
+  bit    sweep;
 
   logic [79:0] stim [STIM_DEPTH];
   bit          set_final [STIM_DEPTH];
@@ -645,6 +651,248 @@ module tfoe_tb;
   endtask
 
   // ==========================================================
+  // Reset sweep
+  // ==========================================================
+
+  realtime ack_rise_time;
+
+  initial ack_rise_time = -1.0;
+
+  always @(posedge reg_ack) ack_rise_time = $realtime;
+
+  function automatic string access_name(input logic write, input bit hold);
+    string name;
+    if (write)
+      name = "write";
+    else
+      name = "read";
+    if (hold)
+      name = {name, " held over it"};
+    return name;
+  endfunction
+
+  task automatic scramble_request();
+    reg_req   = 1'b0;
+    reg_write = 1'($urandom_range(1));
+    reg_addr  = 8'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  // Length of an undisturbed access to CTRL: core_clk cycles from the reg_clk
+  // falling edge one cycle ahead of the request, and reg_clk cycles from the
+  // request, to the end of the handshake
+  task automatic access_length(input logic write, output int core_cycles, output int reg_cycles);
+    longint start_cycle;
+
+    @(negedge reg_clk);
+    start_cycle = cycle;
+    @(negedge reg_clk);
+    reg_write  = write;
+    reg_addr   = ADDR_CTRL;
+    reg_wdata  = CTRL_HELD;
+    reg_req    = 1'b1;
+    reg_cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      reg_cycles++;
+    end while (reg_ack !== 1'b1);
+    scramble_request();
+    do begin
+      @(negedge reg_clk);
+      reg_cycles++;
+    end while (reg_ack !== 1'b0);
+    core_cycles = int'(cycle - start_cycle);
+  endtask
+
+  // Core reset of the minimum length over an access to CTRL, its pin falling
+  // at the given core_clk falling edge counted from the reg_clk falling edge
+  // one cycle ahead of the request. A read returns CTRL_HELD when it ran
+  // before the reset and CTRL_RESET after it. A write leaves CTRL_RESET when
+  // it ran before the reset and CTRL_WRITTEN after it.
+  task automatic core_sweep_step(input logic write, input int position,
+                                 inout int ran_before, inout int ran_after);
+    logic [31:0] read_data;
+    logic [31:0] readback;
+    logic [31:0] confirm;
+    logic [31:0] outcome;
+    logic [31:0] before_value;
+    logic [31:0] after_value;
+    realtime     request_time;
+    realtime     ack_time;
+    realtime     done_time;
+    realtime     fall_time;
+    realtime     release_time;
+    string       label;
+
+    label        = $sformatf("core reset at edge %0d of a %s", position, access_name(write, 1'b0));
+    before_value = write ? CTRL_RESET : CTRL_HELD;
+    after_value  = write ? CTRL_WRITTEN : CTRL_RESET;
+
+    register_access(1'b1, ADDR_CTRL, CTRL_HELD, 1'b0, read_data);
+    @(negedge reg_clk);
+
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_write    = write;
+        reg_addr     = ADDR_CTRL;
+        reg_wdata    = CTRL_WRITTEN;
+        reg_req      = 1'b1;
+        request_time = $realtime;
+        do @(negedge reg_clk); while (reg_ack !== 1'b1);
+        ack_time  = ack_rise_time;
+        read_data = reg_rdata;
+        scramble_request();
+        do @(negedge reg_clk); while (reg_ack !== 1'b0);
+        done_time = $realtime;
+      end
+      begin
+        repeat (position) @(negedge core_clk);
+        core_rst_n = 1'b0;
+        fall_time  = $realtime;
+        repeat (CORE_RESET_MIN_CYCLES) @(negedge core_clk);
+        core_rst_n   = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    // The next access starts in the first reg_clk cycle after the release, or
+    // at once when the swept handshake ends later.
+    register_access(1'b0, ADDR_CTRL, '0, done_time >= release_time, readback);
+    register_access(1'b0, ADDR_CTRL, '0, 1'b0, confirm);
+
+    // Outcome of the swept access
+    outcome = write ? readback : read_data;
+    if (outcome !== before_value && outcome !== after_value)
+      fail($sformatf("%s: CTRL gives %08h, which is neither %08h nor %08h",
+                     label, outcome, before_value, after_value));
+    else if (request_time >= fall_time && outcome !== after_value)
+      fail($sformatf("%s: the request rose after core_rst_n fell but did not run on the reset values (CTRL %08h)",
+                     label, outcome));
+    else if (ack_time < fall_time && outcome !== before_value)
+      fail($sformatf("%s: acknowledged before core_rst_n fell but CTRL gives %08h", label, outcome));
+    else if (outcome === after_value && ack_time <= release_time)
+      fail($sformatf("%s: ran on the reset values but was acknowledged at %0.3f ns, before core_rst_n rose at %0.3f ns",
+                     label, ack_time, release_time));
+
+    if (outcome === before_value)
+      ran_before++;
+    else if (outcome === after_value)
+      ran_after++;
+
+    // Access after the reset
+    if (!write && readback !== CTRL_RESET)
+      fail($sformatf("%s: read of CTRL after the reset gives %08h, expected %08h", label, readback, CTRL_RESET));
+    if (confirm !== readback)
+      fail($sformatf("%s: CTRL read %08h and then %08h", label, readback, confirm));
+  endtask
+
+  // Register-port reset of the minimum length over an access to CTRL, its pin
+  // falling at the given reg_clk falling edge counted from the request. Unless
+  // the request is held, the host withdraws it with the pin.
+  task automatic register_sweep_step(input logic write, input int position, input bit hold);
+    logic [31:0] read_data;
+    logic [31:0] readback;
+    logic [31:0] confirm;
+    bit          acknowledged;
+    bit          pending;
+    string       label;
+
+    label = $sformatf("register-port reset at edge %0d of a %s", position, access_name(write, hold));
+
+    register_access(1'b1, ADDR_CTRL, CTRL_HELD, 1'b0, read_data);
+    @(negedge reg_clk);
+    reg_write    = write;
+    reg_addr     = ADDR_CTRL;
+    reg_wdata    = CTRL_WRITTEN;
+    reg_req      = 1'b1;
+    acknowledged = 1'b0;
+    read_data    = 'x;
+
+    repeat (position) begin
+      @(negedge reg_clk);
+      if (reg_req && reg_ack === 1'b1) begin
+        acknowledged = 1'b1;
+        read_data    = reg_rdata;
+        scramble_request();
+      end
+    end
+
+    reg_rst_n = 1'b0;
+    pending   = reg_req;
+    if (pending && !hold)
+      scramble_request();
+    repeat (REG_RESET_MIN_CYCLES) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    // A held request is the access after the release and must run again.
+    // Otherwise the next access starts with the release.
+    if (pending && hold) begin
+      do @(negedge reg_clk); while (reg_ack !== 1'b1);
+      acknowledged = 1'b1;
+      read_data    = reg_rdata;
+      scramble_request();
+      do @(negedge reg_clk); while (reg_ack !== 1'b0);
+    end
+    register_access(1'b0, ADDR_CTRL, '0, 1'b1, readback);
+    register_access(1'b0, ADDR_CTRL, '0, 1'b0, confirm);
+
+    // A write that was acknowledged or held must have run, and any other may
+    // have run or not.
+    if (write) begin
+      if (readback !== CTRL_HELD && readback !== CTRL_WRITTEN)
+        fail($sformatf("%s: CTRL gives %08h, which is neither %08h nor %08h",
+                       label, readback, CTRL_HELD, CTRL_WRITTEN));
+      else if (acknowledged && readback !== CTRL_WRITTEN)
+        fail($sformatf("%s: the write was acknowledged but CTRL gives %08h", label, readback));
+    end
+    else begin
+      if (acknowledged && read_data !== CTRL_HELD)
+        fail($sformatf("%s: read returned %08h, expected %08h", label, read_data, CTRL_HELD));
+      if (readback !== CTRL_HELD)
+        fail($sformatf("%s: read of CTRL after the reset gives %08h, expected %08h", label, readback, CTRL_HELD));
+    end
+    if (confirm !== readback)
+      fail($sformatf("%s: CTRL read %08h and then %08h", label, readback, confirm));
+  endtask
+
+  // Each reset pin falls at every cycle of one read and one write, from ahead
+  // of the request to past the end of the handshake.
+  task automatic run_reset_sweep();
+    int core_cycles [2];
+    int reg_cycles [2];
+    int ran_before;
+    int ran_after;
+    int steps;
+
+    for (int write = 0; write < 2; write++)
+      access_length(1'(write), core_cycles[write], reg_cycles[write]);
+
+    for (int write = 0; write < 2; write++) begin
+      ran_before = 0;
+      ran_after  = 0;
+      for (int position = 1; position <= core_cycles[write] + SWEEP_MARGIN_CYCLES; position++)
+        core_sweep_step(1'(write), position, ran_before, ran_after);
+      $display("tfoe_tb: core reset over a %0d-cycle %s at %0d edges: ran %0d times before the reset, %0d after",
+               core_cycles[write], access_name(1'(write), 1'b0), core_cycles[write] + SWEEP_MARGIN_CYCLES,
+               ran_before, ran_after);
+      if (ran_before == 0 || ran_after == 0)
+        fail($sformatf("core reset sweep of a %s did not span the access", access_name(1'(write), 1'b0)));
+    end
+
+    for (int write = 0; write < 2; write++)
+      for (int hold = 0; hold < 2; hold++) begin
+        steps = 0;
+        for (int position = 1 - hold; position <= reg_cycles[write] + 1; position++) begin
+          register_sweep_step(1'(write), position, 1'(hold));
+          steps++;
+        end
+        $display("tfoe_tb: register-port reset over a %0d-cycle %s at %0d edges",
+                 reg_cycles[write], access_name(1'(write), 1'(hold)), steps);
+      end
+  endtask
+
+  // ==========================================================
   // Operations
   // ==========================================================
 
@@ -804,6 +1052,7 @@ module tfoe_tb;
     measure          = 1'b0;
     stalls           = 1'b0;
     probe_core_reset = 1'b0;
+    sweep            = 1'b0;
     case (test_name)
       "workload": begin
         full_rate = 1'b1;
@@ -816,7 +1065,9 @@ module tfoe_tb;
       end
       "core_reset":
         probe_core_reset = 1'b1;
-      "points", "carriers", "edges", "framing", "reg_reset", "registers": ;
+      "reset_sweep":
+        sweep = 1'b1;
+      "points", "carriers", "edges", "framing", "reg_reset", "registers", "lanes": ;
       default:
         abort($sformatf("unknown test %s", test_name));
     endcase
@@ -918,7 +1169,14 @@ module tfoe_tb;
     register_reset_cycles = 0;
 
     select_run();
-    load_case();
+    if (sweep) begin
+      operation_count = 0;
+      expected_count  = 0;
+      beat_count      = 0;
+      $display("tfoe_tb: test %s, no case", test_name);
+    end
+    else
+      load_case();
 
     // Initial reset
     #(RESET_START_NS);
@@ -943,36 +1201,42 @@ module tfoe_tb;
     core_rst_n        = 1'b1;
     core_outputs_live = 1'b1;
 
-    // Operations in order
-    index = 0;
-    forever begin
-      operation_index = index;
-      case (opcode(index))
-        OP_BEAT: begin
-          run_beat(index);
-          index++;
-        end
-        OP_WRITE, OP_READ: begin
-          run_register(index, 1'b0);
-          index++;
-        end
-        OP_WAIT: begin
-          run_wait(index);
-          index++;
-        end
-        OP_CORE_RESET: begin
-          run_core_reset(index, next_index);
-          index = next_index;
-        end
-        OP_REG_RESET: begin
-          run_register_reset(index);
-          index++;
-        end
-        OP_END:
-          run_end();
-        default:
-          abort($sformatf("operation %0d has unknown code %h", index, opcode(index)));
-      endcase
+    // Reset sweep, or operations in order
+    if (sweep) begin
+      run_reset_sweep();
+      run_end();
+    end
+    else begin
+      index = 0;
+      forever begin
+        operation_index = index;
+        case (opcode(index))
+          OP_BEAT: begin
+            run_beat(index);
+            index++;
+          end
+          OP_WRITE, OP_READ: begin
+            run_register(index, 1'b0);
+            index++;
+          end
+          OP_WAIT: begin
+            run_wait(index);
+            index++;
+          end
+          OP_CORE_RESET: begin
+            run_core_reset(index, next_index);
+            index = next_index;
+          end
+          OP_REG_RESET: begin
+            run_register_reset(index);
+            index++;
+          end
+          OP_END:
+            run_end();
+          default:
+            abort($sformatf("operation %0d has unknown code %h", index, opcode(index)));
+        endcase
+      end
     end
   end
 
