@@ -74,7 +74,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(BASE)/synth/1_synth.odb
 
-$(eval $(call inputs,synth,$(RTL_FILES) design.json flow/config.mk,$(BASE)))
+$(eval $(call inputs,synth,$(RTL_FILES) flow/config.mk,$(BASE)))
 $(BASE)/synth/1_synth.odb: $(BASE)/inputs/synth.sha256
 	rm -rf $(BASE)/synth
 	TMPDIR=/tmp $(ORFS) synth
