@@ -10,9 +10,10 @@
 #     move in legalisation;
 #   - repair_design, repair_timing -setup and -hold, each with a
 #     margin, since sign-off extracts afresh;
-#   - the wires of every net on a new, resized or moved cell are
-#     destroyed, and so are those of the net on any pin named in the
-#     file $build/eco/reroute_pins (one pin a line; see below);
+#   - the wires of every net on a new, resized or moved cell, or on a
+#     cell next to one, are destroyed, and so are those of the net on
+#     any pin named in the file $build/eco/reroute_pins (one pin a
+#     line; see below);
 #   - incremental global and detailed route, extraction, and the
 #     same checks again.
 #
@@ -155,6 +156,7 @@ check_placement -verbose
 # Nets on every new, resized or moved cell, and those named by the
 # stage after a DRT-1231 stop.
 set changed_insts 0
+set changed {}
 set reroute [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -163,12 +165,44 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
   }
   incr changed_insts
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set reroute [$net getName] $net
   }
 }
+
+# A new or moved cell can take the access points of a neighbor's pins,
+# and the router then stops with DRT-1231 on a net that the round did
+# not touch. The nets of every cell within half a micron of a changed
+# cell, in its row or the rows above and below, are routed afresh too.
+set reach [expr {[$block getDefUnits] / 2}]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbors 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach row_y [list [expr {[$box yMin] - $row_pitch}] [$box yMin] [expr {[$box yMin] + $row_pitch}]] {
+    if {![dict exists $by_row $row_y]} continue
+    foreach entry [dict get $by_row $row_y] {
+      lassign $entry x_min x_max other
+      if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $reroute [$net getName]]} continue
+        dict set reroute [$net getName] $net
+        incr neighbors
+      }
+    }
+  }
+}
+
 set extra 0
 set extra_file $reports/reroute_pins
 if {[file exists $extra_file]} {
@@ -203,7 +237,7 @@ dict for {name net} $reroute {
   }
 }
 lappend summary "Cells new, resized or moved: $changed_insts"
-lappend summary "Nets whose wires were destroyed: $destroyed ($extra named after a DRT-1231 stop)"
+lappend summary "Nets whose wires were destroyed: $destroyed ($neighbors of neighboring cells, $extra named after a DRT-1231 stop)"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 global_connect
