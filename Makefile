@@ -52,7 +52,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 .PHONY: synth scan floorplan global-place place ci-flow early \
         check-floorplan check-floorplan-fault density-map test test-function test-early \
-        test-checks scan-shift scan-shift-fault four-state four-state-fault ci-flows
+        test-checks scan-shift scan-shift-fault four-state four-state-fault ci-flows \
+        pin-compare pin-compare-fault
 
 # --------------------------------------------------------------
 # Synthesis
@@ -179,6 +180,26 @@ four-state-fault: $(RTL_FILES) tb/four_state_tb.sv
 	grep -q "rpt_valid=x" build/checks/four_state/fault/check.log
 
 # --------------------------------------------------------------
+# Pin comparison of the outlines
+# --------------------------------------------------------------
+
+# The committed lists by default; make signoff gives the built ones.
+PINS_BASE    ?= views/tfoe.pins
+PINS_REDUCED ?= views/tfoe_reduced.pins
+
+pin-compare:
+	python3 scripts/pin_compare.py $(PINS_BASE) $(PINS_REDUCED)
+
+# The reduced list with reg_addr[3] and reg_addr[4] swapped must fail
+# on their y and their order, and pass every other check.
+pin-compare-fault:
+	mkdir -p build/checks/pins/fault
+	! python3 scripts/pin_compare.py views/tfoe.pins tests/cases/pins_east_swap.pins | tee build/checks/pins/fault/check.log
+	grep -q "^FAIL  east order: 2 fault" build/checks/pins/fault/check.log
+	grep -q "^FAIL  east pins: 2 fault" build/checks/pins/fault/check.log
+	test $$(grep -c "^PASS " build/checks/pins/fault/check.log) -eq 4
+
+# --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
 
@@ -200,7 +221,7 @@ test-early: ci-flow
 	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_global.odb --out build/signoff/ci-early
 
 test-checks: ci-flow
-	$(MAKE) four-state four-state-fault scan-shift scan-shift-fault check-floorplan-fault
+	$(MAKE) four-state four-state-fault scan-shift scan-shift-fault check-floorplan-fault pin-compare pin-compare-fault
 	$(MAKE) OUTLINE=reduced check-floorplan-fault
 
 -include flow/stages.mk

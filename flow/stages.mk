@@ -91,6 +91,8 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory OUTLINE=base signoff-outline || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline || status=1; \
+	$(MAKE) --no-print-directory pin-compare PINS_BASE=build/tfoe/views/tfoe.pins \
+	  PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins || status=1; \
 	python3 scripts/scan_shift.py || status=1; \
 	scripts/four_state.sh || status=1; \
 	exit $$status
@@ -100,6 +102,7 @@ signoff-outline: finish views
 	signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) || status=1; \
 	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	CHECK_DB=$(BUILD)/eco/tfoe_eco.odb CHECK_SPEF=$(BUILD)/eco/tfoe_eco.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	$(MAKE) --no-print-directory model-compare || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------

@@ -10,3 +10,15 @@ patience = 4
 synth = "build/tfoe/synth/1_synth.v"
 odb   = "build/tfoe/final/final.odb"
 gds   = "build/tfoe/final/final.gds"
+
+# --------------------------------------------------------------
+# Generated views
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/tfoe.lef"
+built     = "build/tfoe/views/tfoe.lef"
+
+[[rebuilt]]
+committed = "views/tfoe.pins"
+built     = "build/tfoe/views/tfoe.pins"

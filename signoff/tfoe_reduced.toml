@@ -23,3 +23,15 @@ start  = "build/tfoe/final/final.odb"
 keep   = ["ports", "logic", "pins", "pin_order"]
 except = ["reg_*"]
 reason = "the east edge moves in by 0.04W, and the register port pins move with it"
+
+# --------------------------------------------------------------
+# Generated views
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/tfoe_reduced.lef"
+built     = "build/tfoe_reduced/views/tfoe_reduced.lef"
+
+[[rebuilt]]
+committed = "views/tfoe_reduced.pins"
+built     = "build/tfoe_reduced/views/tfoe_reduced.pins"
