@@ -111,5 +111,5 @@ signoff-outline: finish views
 
 PYTHON_EXE ?= python3
 
-runs/route.png: $(BUILD)/final/final.gds scripts/layout_picture.py
+runs/$(NAME).png: $(BUILD)/final/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@

@@ -17,7 +17,9 @@ gds   = "build/tfoe_reduced/final/final.gds"
 
 # The reduced outline is placed and routed afresh from the base
 # outline's scan netlist, so only ports, logic and pins are compared.
-# The east pins move with the edge and keep their order.
+# The east pins move with the edge and are excepted here, which also
+# takes them out of the order comparison, so their y and order are
+# compared by make pin-compare on the two outlines' pin lists.
 [frozen]
 start  = "build/tfoe/final/final.odb"
 keep   = ["ports", "logic", "pins", "pin_order"]

@@ -10,10 +10,10 @@
 #     move in legalisation;
 #   - repair_design, repair_timing -setup and -hold, each with a
 #     margin, since sign-off extracts afresh;
-#   - the wires of every net on a new, resized or moved cell, or on a
-#     cell next to one, are destroyed, and so are those of the net on
-#     any pin named in the file $build/eco/reroute_pins (one pin a
-#     line; see below);
+#   - the wires of every net on a new, resized or moved cell are
+#     destroyed, and so are those of the net on any pin named in the
+#     file $build/eco/reroute_pins (one pin a line; see below) and,
+#     once that file exists, those of the cells next to a changed one;
 #   - incremental global and detailed route, extraction, and the
 #     same checks again.
 #
@@ -175,8 +175,11 @@ foreach inst [$block getInsts] {
 
 # A new or moved cell can take the access points of a neighbor's pins,
 # and the router then stops with DRT-1231 on a net that the round did
-# not touch. The nets of every cell within half a micron of a changed
-# cell, in its row or the rows above and below, are routed afresh too.
+# not touch. After such a stop, the nets of every cell within half a
+# micron of a changed cell, in its row or the rows above and below, are
+# routed afresh too. The first attempt leaves them, since every net
+# routed again adds to the router's work and to its rip-ups.
+set extra_file $reports/reroute_pins
 set reach [expr {[$block getDefUnits] / 2}]
 set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 set by_row [dict create]
@@ -185,6 +188,7 @@ foreach inst [$block getInsts] {
   dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set neighbors 0
+if {![file exists $extra_file]} { set changed {} }
 foreach inst $changed {
   set box [$inst getBBox]
   foreach row_y [list [expr {[$box yMin] - $row_pitch}] [$box yMin] [expr {[$box yMin] + $row_pitch}]] {
@@ -204,7 +208,6 @@ foreach inst $changed {
 }
 
 set extra 0
-set extra_file $reports/reroute_pins
 if {[file exists $extra_file]} {
   set handle [open $extra_file]
   foreach pin_name [split [string trim [read $handle]] \n] {
