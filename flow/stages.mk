@@ -97,9 +97,12 @@ signoff:
 	scripts/four_state.sh || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS passes options such as -j or --record to the command.
+SIGNOFF_ARGS ?=
+
 signoff-outline: finish views
 	status=0; \
-	signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) || status=1; \
+	signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	CHECK_DB=$(BUILD)/eco/tfoe_eco.odb CHECK_SPEF=$(BUILD)/eco/tfoe_eco.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	$(MAKE) --no-print-directory model-compare || status=1; \
