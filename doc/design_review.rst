@@ -73,6 +73,42 @@ S5     The 15% growth rule alone lets the reduced outline reach 56.4%       high
                                                                                       less a margin, beside the growth budget
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
+3. Findings of the review of the landed work
+============================================
+
+The landed work was read again against the requirements once the base outline
+had signed off. The cases below, and two found while building the reduced
+outline and its tests (L6 and L7), are listed with their cover.
+
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+L1     The path from the asynchronous ``reg_rst_n`` through the port gate   high      ``set_max_delay`` of one ``reg_clk`` period (4,069 ps) with  sign-off ``constrained`` and      partly   
+       to ``reg_ack`` had no bound, since the longest bound then allowed              ``-ignore_clock_latency`` and ``set_false_path -hold``; the  ``slack`` on both outlines
+       was shorter than ``reg_ack``'s 1,830 ps output budget                          specification derives it (section 6.2)
+L2     Mutant 25, a carry of a lane-6 partial-product compressor stuck at   medium    case ``lanes``: seven tied delays per pair, one in every     bench run ``lanes``; sign-off     covered
+       1, passed every run, because only report words were compared and a             lane, with terms on rounding edges and accumulators on       ``mutants`` (29 of 30, 18 of 20
+       one-unit term error rarely moves a peak                                        truncation edges                                             in control)
+L3     R7 was only partly covered: no run reset a domain at every phase of  high      run ``reset_sweep`` (verification plan, section 5)           bench run ``reset_sweep``         covered
+       a register access
+L4     Run clean-1 began at one commit and was moved to another while it    medium    a clean-checkout run starts and ends at one commit, and its  the next clean-checkout run       open
+       ran, so its record did not name one commit for every stage                     record names it
+L5     The README's figures did not all name their run and commit, and the  low       every figure in the README names its run and commit; the     README                            covered
+       DRC entry gave a window count without saying what the windows are              DRC entry says which windows the sign-off command samples
+L6     The base outline's grid places an M5 strap pair and the ends of the  medium    end the base outline's core, and so its grid, where the      floorplan check of the strip on   open
+       M6 straps in the east strip, which the plan keeps for the east pins            rows end, as in the reduced outline                          the base outline
+       and their wires, and the two outlines' grids differ by those straps
+       and 27 M4 to M5 cuts at the snapshot block
+L7     By reading the RTL, not by simulation: a request that rises in the   low       none yet; the interface description or the port is to be     none                              open
+       cycle where ``reg_rst_n`` falls is still registered in the two                 settled, and a bench case added
+       cycles before the internal reset and executed, while the interface
+       description says that requests are ignored during the reset
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+
+L1 passes ``constrained`` and ``slack`` on the base outline (run signoff-5);
+the reduced outline is not signed off yet. L4 waits for the next
+clean-checkout run. L6 and L7 are open, as their rows say.
+
 R7 rests on the bench run ``reset_sweep``, which resets the core at each
 ``core_clk`` cycle of one register read and one register write, and the
 register port at each ``reg_clk`` cycle of them, each followed by an access in

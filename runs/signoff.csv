@@ -5,10 +5,10 @@ tfoe,bench_report_latency,45422
 tfoe,cell_area_um2,10649.3
 tfoe,core_area_um2,42551.4
 tfoe,die_area_um2,42998.2
-tfoe,excepted_endpoints,308
-tfoe,exceptions,17
+tfoe,excepted_endpoints,310
+tfoe,exceptions,18
 tfoe,hold_slack_ns,0.009879
-tfoe,max_delays_ns,0.9042
+tfoe,max_delays_ns,4.9732
 tfoe,period_ns,0.9042
 tfoe,power_mw,64.4718
 tfoe,report_latency_margin,1646

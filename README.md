@@ -18,35 +18,40 @@ are in [doc/interface.rst](doc/interface.rst), the test plan is in
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement and the run that made it. Runs are described in
-[runs/README.rst](runs/README.rst). Run clean-1 is `make signoff` from a clean
-checkout, and signoff-4 is the sign-off command's run on its routed, filled and
-streamed base outline.
+The block is delivered in two outlines from one scan netlist: the base
+outline `tfoe` (W by W, W = 207.36 um) for the chip floorplan review, and the
+reduced outline `tfoe_reduced`, whose east edge moves in by 4% of W to
+199.065 um, for tapeout. The table gives each target of the specification
+against the latest measurement, with the run and the commit that made it.
+Runs are described in [runs/README.rst](runs/README.rst). Sign-off figures are
+the sign-off command's; base-1 and reduced-1 are the flow runs that built the
+signed-off databases.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` |
 |---|---|---|---|
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) | signoff-4 |
-| Setup at SS after placement | no worse than -45 ps | +38.2 ps | place-4 |
-| Hold at SS, TT and FF, both modes | not negative | +18.6 ps at SS, +13.9 at TT, +9.9 at FF | signoff-4 |
-| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 | bench `+test=workload` |
-| Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | bench `+test=workload` |
-| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 (88,237 at 8) | synth-2 |
-| SLVT share of cells | at most 32% | 11.47% | clean-1 |
-| Base outline utilization, routed | at most 52% | 51.04% (cells, taps, macros over the notched core) | clean-1 |
-| Cell area growth from the scan netlist | at most 15% | 0.35% | clean-1 |
-| Port registers against the mean clock arrival | within 45 ps | -11.7 to +21.2 ps west, -11.7 to +10.9 ps north | clean-1 |
-| Router violations, DRC, LVS | none | 0, 0 (89 of 441 windows), clean | signoff-4 |
-| Slew at every pin | at most 320 ps | no pin over the limit | signoff-4 |
-| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW | signoff-4 |
-| Line and branch coverage | at least 90% | 99.5% and 98.1% | signoff-4 |
-| Mutants caught | 85% of all, 70% of control | 93% (28 of 30) and 90% (18 of 20) | signoff-4 |
-| Reduced outline utilization | at most 56% | not built | - |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff-5, f516ba5) | not yet run: the reduced build (reduced-1) is in its ECO stage |
+| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um (signoff-5) | 41,278 um^2, 199.065 by 207.36 um by construction (reduced-1 floorplan) |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) (signoff-5) | +20.2 ps in the flow's extracted timing before the ECO (reduced-1) |
+| Hold at SS and FF, both modes | not negative | +18.6 ps at SS, +13.9 at TT, +9.9 at FF (signoff-5) | -0.2 ps at FF before the ECO, which repairs it (reduced-1) |
+| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (signoff-5, bench `workload`) | same netlist |
+| Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 (signoff-5) | same netlist |
+| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 (synth-2) | same netlist |
+| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% (signoff-5 own checks) | 52.3% placed (reduced-1) |
+| Cell area growth from the scan netlist | at most 15% | 0.35% (signoff-5 own checks) | pending |
+| SLVT share of cells | at most 32% | 11.47% (signoff-5 own checks) | 11.7% placed (reduced-1) |
+| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north (signoff-5 own checks) | pending |
+| Router violations, DRC, LVS | none | 0, 0, clean (signoff-5) | 0 router violations before the ECO (reduced-1) |
+| Slew at every pin | at most 320 ps | no pin over the limit (signoff-5) | pending |
+| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW (signoff-5) | pending |
+| Pins kept (north, west, south, notch; east order) | unchanged | reference | 144 pins unchanged, 78 east pins on the new edge in order (`make pin-compare` on the committed lists, ae3c359) |
+| Line and branch coverage | at least 90% | 99.5% and 98.1% (signoff-5) | same RTL and bench |
+| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) (signoff-5) | same RTL and bench |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
-base outline is signed off: run signoff-4 gave SIGNOFF PASS, with 28 checks
-passed, on the build that `make signoff` made from a clean checkout (run
-clean-1). The reduced outline, which goes to tapeout, is not built yet.
+DRC entry is the sign-off command's run of the platform's KLayout deck, which
+on an ASAP7 die checks a fifth of its 10 um windows (89 of 441 here). The base outline is signed off
+(signoff-5). The reduced outline, which goes to tapeout, is not signed off
+yet: its build is in progress.
 
 ## RTL freeze
 
@@ -72,21 +77,28 @@ make test
 ```
 
 It runs the model tests, `signoff run signoff/tfoe.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with
-its constraint, macro and supply checks, `signoff run --early` on the placed
-database, the floorplan and scan plan check with its fault case, and the
-four-state simulation. CI runs it through `.ci/run`.
+lock,design,bench,coverage,mutants`, the flow through global placement of
+both outlines with the floorplan and scan plan check, `signoff run --early`
+on the base outline's placed database, the floorplan check's fault case on
+both outlines, the pin comparison of the committed pin lists with its fault
+case, and the scan-shift and four-state simulations with their fault cases.
+CI runs it through `.ci/run`.
 
 ## Flow
+
+Every target builds the base outline, or the reduced one with
+`OUTLINE=reduced`, which starts from the base outline's scan netlist.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, scan insertion, floorplan and placement |
 | `make finish` | clock tree, routing, ECO, fill and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every stage, then the sign-off command and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, pin list, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | both outlines: every stage, the views, the sign-off command and the project's own checks |
 | `make early` | sign-off's early run on the placed database |
 | `make check-floorplan` | placed database held to the floorplan and scan plan |
+| `make pin-compare` | the two outlines' pin lists compared |
+| `make model-compare` | the SS timing model against flat timing on port paths |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
@@ -94,14 +106,16 @@ four-state simulation. CI runs it through `.ci/run`.
 under `/var/cache`, so that every run starts from committed files. A stage is
 rebuilt when the database before it is newer or when the content of its
 scripts or constraints changes, so touching a file rebuilds nothing. On 8
-threads, `make signoff` takes about 2.5 hours from a clean checkout and needs
-about 29 GB of memory in detailed routing.
+threads, `make signoff` takes about 2.5 hours an outline from a clean
+checkout and needs about 29 GB of memory in detailed routing and in the ECO
+round, so two outlines cannot route at once on a 48 GB machine.
 
 ## Open items
 
-Open items stand in `signoff/pending`. One row remains, the bound on the
-`reg_ack` reset gate: the timer subtracts `reg_ack`'s 1,830 ps output budget
-from any `set_max_delay`, and the longest bound that the specification allows
-is 904.2 ps. The reduced outline `tfoe_reduced` and its pin comparison are not
-built yet. The sign-off tool needs one list of open items, so there is no
-`tb/pending`.
+`signoff/pending` holds no row. The reduced outline is built but not yet
+signed off (run reduced-1). The base outline's grid runs an M5 strap pair and
+the ends of the M6 straps into the east strip (finding L6 in
+[doc/design_review.rst](doc/design_review.rst)). A register request that
+rises in the cycle where `reg_rst_n` falls is, by reading the RTL, still
+executed (finding L7); no run shows it yet. The sign-off tool needs one list
+of open items, so there is no `tb/pending`.
