@@ -83,7 +83,7 @@ outline and its tests (L6 and L7), are listed with their cover.
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
 =====  ===================================================================  ========  ===========================================================  ================================  =================
-L1     The path from the asynchronous ``reg_rst_n`` through the port gate   high      ``set_max_delay`` of one ``reg_clk`` period (4,069 ps) with  sign-off ``constrained`` and      partly   
+L1     The path from the asynchronous ``reg_rst_n`` through the port gate   high      ``set_max_delay`` of one ``reg_clk`` period (4,069 ps) with  sign-off ``constrained`` and      covered   
        to ``reg_ack`` had no bound, since the longest bound then allowed              ``-ignore_clock_latency`` and ``set_false_path -hold``; the  ``slack`` on both outlines
        was shorter than ``reg_ack``'s 1,830 ps output budget                          specification derives it (section 6.2)
 L2     Mutant 25, a carry of a lane-6 partial-product compressor stuck at   medium    case ``lanes``: seven tied delays per pair, one in every     bench run ``lanes``; sign-off     covered
@@ -105,9 +105,9 @@ L7     By reading the RTL, not by simulation: a request that rises in the   low 
        description says that requests are ignored during the reset
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
-L1 passes ``constrained`` and ``slack`` on the base outline (run signoff-5);
-the reduced outline is not signed off yet. L4 waits for the next
-clean-checkout run. L6 and L7 are open, as their rows say.
+L1 passes ``constrained`` and ``slack`` on both outlines (runs signoff-5 and
+signoff-6). L4 waits for the next clean-checkout run. L6 and L7 are open, as
+their rows say.
 
 R7 rests on the bench run ``reset_sweep``, which resets the core at each
 ``core_clk`` cycle of one register read and one register write, and the

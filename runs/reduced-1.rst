@@ -70,7 +70,7 @@ Attempt     Pin                                                    Net pins    S
 ==========  =====================================================  ==========  =============================
 1           ``u_correlator_array/g_lane[2].u_lane/k3[17]/SE``      36          touched nets only
 2           ``u_correlator_array/g_lane[6].u_lane/term_valid/SI``  23          the pin's net added
-3 (new)     ``u_correlator_array/g_lane[2].u_lane/k3[17]/SE``      36          neighbours' nets in the
+3 (new)     ``u_correlator_array/g_lane[2].u_lane/k3[17]/SE``      36          neighbors' nets in the
                                                                                first attempt
 ==========  =====================================================  ==========  =============================
 
@@ -80,3 +80,27 @@ prevent the stop at the same pin, and raised the router's first-pass
 violations from 226 to 1,655. The ECO script therefore adds those nets only
 after a DRT-1231 stop (commit d85fd7a). An attempt that read the script while
 it was being rewritten stopped on a Tcl error and is not counted.
+
+The run went on from the routed database with the committed script. Its first
+attempt stopped at the same scan-enable pin and its second at the same scan
+input. The third attempt, with both pins' nets and the nets of 489 cells next
+to changed ones destroyed, routed clean in about 35 minutes:
+
+.. code-block:: text
+
+   Routed database, route SPEF
+     slew violations 21, capacitance violations 0
+     setup at SS worst 20.2 ps, hold worst -0.2 ps
+   Cells new, resized or moved: 44
+   Nets whose wires were destroyed: 533 (489 of neighboring cells, 2 named after a DRT-1231 stop)
+   Router violations: 0
+   Antenna violations: 0
+   After the round, extracted
+     slew violations 0, capacitance violations 0
+     setup at SS worst 20.7 ps, hold worst 9.5 ps
+
+The three attempts together took about 100 minutes, and each of them needs
+about 28 GB, so the ECO of the reduced outline is the longest stage of a
+rebuild. A first attempt that reroutes the two pins' nets from the start
+would save about an hour; the pins come from this run and are not known to
+the flow ahead of it.

@@ -16,3 +16,20 @@ tfoe,setup_slack_ns,0.040559
 tfoe,synth_cells,81753
 tfoe,timed_endpoints,31064
 tfoe,wire_length_um,369500
+tfoe_reduced,bench_occasion_cycles,45359
+tfoe_reduced,bench_passes,19
+tfoe_reduced,bench_report_latency,45422
+tfoe_reduced,cell_area_um2,10666.2
+tfoe_reduced,core_area_um2,40947.4
+tfoe_reduced,die_area_um2,41278.1
+tfoe_reduced,excepted_endpoints,310
+tfoe_reduced,exceptions,18
+tfoe_reduced,hold_slack_ns,0.009041
+tfoe_reduced,max_delays_ns,4.9732
+tfoe_reduced,period_ns,0.9042
+tfoe_reduced,power_mw,64.5303
+tfoe_reduced,report_latency_margin,1646
+tfoe_reduced,setup_slack_ns,0.020161
+tfoe_reduced,synth_cells,81753
+tfoe_reduced,timed_endpoints,31064
+tfoe_reduced,wire_length_um,370336

@@ -8,7 +8,7 @@ peak by parabolic interpolation, filters it per carrier and pair, and reports
 one 32-bit word per pair. It is one flat ASAP7 block with 16 SRAM macros,
 clocked at 1105.92 MHz, with a 245.76 MHz register port and full scan.
 
-![Routed layout of run clean-1](runs/route.png)
+![Routed layout of the reduced outline, run reduced-1](runs/tfoe_reduced.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the test plan is in
@@ -29,29 +29,32 @@ signed-off databases.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff-5, f516ba5) | not yet run: the reduced build (reduced-1) is in its ECO stage |
-| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um (signoff-5) | 41,278 um^2, 199.065 by 207.36 um by construction (reduced-1 floorplan) |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) (signoff-5) | +20.2 ps in the flow's extracted timing before the ECO (reduced-1) |
-| Hold at SS and FF, both modes | not negative | +18.6 ps at SS, +13.9 at TT, +9.9 at FF (signoff-5) | -0.2 ps at FF before the ECO, which repairs it (reduced-1) |
-| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (signoff-5, bench `workload`) | same netlist |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff-5, f516ba5) | SIGNOFF PASS, 30 checks (signoff-6, 2a032f5) |
+| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um (signoff-5) | 41,278 um^2, 199.065 by 207.36 um (signoff-6) |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) (signoff-5) | +20.2 ps (TT +133.5, FF +194.9) (signoff-6) |
+| Hold at SS, TT and FF, both modes | not negative | +18.6, +13.9, +9.9 ps (signoff-5) | +22.5, +16.0, +9.0 ps (signoff-6) |
+| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (signoff-5, bench `workload`) | 45,359 (signoff-6) |
 | Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 (signoff-5) | same netlist |
 | Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 (synth-2) | same netlist |
-| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% (signoff-5 own checks) | 52.3% placed (reduced-1) |
-| Cell area growth from the scan netlist | at most 15% | 0.35% (signoff-5 own checks) | pending |
-| SLVT share of cells | at most 32% | 11.47% (signoff-5 own checks) | 11.7% placed (reduced-1) |
-| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north (signoff-5 own checks) | pending |
-| Router violations, DRC, LVS | none | 0, 0, clean (signoff-5) | 0 router violations before the ECO (reduced-1) |
-| Slew at every pin | at most 320 ps | no pin over the limit (signoff-5) | pending |
-| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW (signoff-5) | pending |
-| Pins kept (north, west, south, notch; east order) | unchanged | reference | 144 pins unchanged, 78 east pins on the new edge in order (`make pin-compare` on the committed lists, ae3c359) |
+| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% (signoff-5 own checks) | 53.33% (signoff-6 own checks) |
+| Cell area growth from the scan netlist | at most 15% | 0.35% (signoff-5 own checks) | 0.51% (signoff-6 own checks) |
+| SLVT share of cells | at most 32% | 11.47% (signoff-5 own checks) | 11.43% (signoff-6 own checks) |
+| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north (signoff-5 own checks) | +3.3 to +43.8 ps west, +15.8 to +24.6 ps north (signoff-6 own checks) |
+| Router violations, DRC, LVS | none | 0, 0, clean (signoff-5) | 0, 0, clean (signoff-6) |
+| Slew at every pin | at most 320 ps | no pin over the limit (signoff-5) | no pin over the limit (signoff-6) |
+| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW (signoff-5) | 1.12% (7.8 mV) at 64.5 mW (signoff-6) |
+| Pins kept (north, west, south, notch; east order) | unchanged | reference | ports, logic and pins kept (signoff-6 `frozen`); 144 pins unchanged, 78 east pins on the new edge in the same order (`make pin-compare` on the built lists of base-1 and reduced-1) |
 | Line and branch coverage | at least 90% | 99.5% and 98.1% (signoff-5) | same RTL and bench |
-| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) (signoff-5) | same RTL and bench |
+| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) (signoff-5) | 97% and 90% (signoff-6) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
 DRC entry is the sign-off command's run of the platform's KLayout deck, which
-on an ASAP7 die checks a fifth of its 10 um windows (89 of 441 here). The base outline is signed off
-(signoff-5). The reduced outline, which goes to tapeout, is not signed off
-yet: its build is in progress.
+on an ASAP7 die checks a fifth of its 10 um windows (89 of 441 on the base
+die, 84 of 420 on the reduced one). Both outlines are signed off: signoff-5
+on the base outline's build base-1, and signoff-6 on the reduced outline's
+build reduced-1, whose `frozen` check holds its ports, logic and pins to the
+base outline's final database. Neither build is yet a single clean-checkout
+run (finding L4).
 
 ## RTL freeze
 
@@ -112,8 +115,9 @@ round, so two outlines cannot route at once on a 48 GB machine.
 
 ## Open items
 
-`signoff/pending` holds no row. The reduced outline is built but not yet
-signed off (run reduced-1). The base outline's grid runs an M5 strap pair and
+`signoff/pending` holds no row. Release 1.0, a clean-checkout `make signoff`
+of both outlines at one commit, has not been run. The reduced outline's ECO
+round stops twice on DRT-1231 before it routes clean (run reduced-1). The base outline's grid runs an M5 strap pair and
 the ends of the M6 straps into the east strip (finding L6 in
 [doc/design_review.rst](doc/design_review.rst)). A register request that
 rises in the cycle where `reg_rst_n` falls is, by reading the RTL, still
