@@ -29,7 +29,7 @@ route: $(BUILD)/route/tfoe_route.odb
 $(eval $(call inputs,route,flow/scripts/route.tcl $(STAGE_TCL) constraints/func.sdc))
 $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.sha256
 	mkdir -p $(BUILD)/route
-	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	flock $(ROUTE_LOCK) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 # --------------------------------------------------------------
 # ECO
@@ -37,9 +37,9 @@ $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.s
 
 eco: $(BUILD)/eco/tfoe_eco.odb
 
-$(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(STAGE_TCL) constraints/func.sdc))
+$(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(OUTLINE)) $(STAGE_TCL) constraints/func.sdc))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256
-	flow/scripts/eco.sh $(OPENROAD)
+	flock $(ROUTE_LOCK) flow/scripts/eco.sh $(OPENROAD)
 
 # --------------------------------------------------------------
 # Finish
@@ -85,17 +85,37 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 # --------------------------------------------------------------
 
 # Every check runs even when one before it fails, and the target fails
-# if any of them did. The reduced outline's sign-off compares it with
-# the base outline's final database, so the base comes first.
+# if any of them did. After the shared synthesis and scan stages, the
+# two outlines are built side by side, and each is signed off as soon
+# as what it needs is built. The reduced outline's sign-off compares it
+# with the base outline's final database, so it waits for both final
+# databases. The route and ECO stages each hold about 28 GB in detailed
+# routing, so they take turns on ROUTE_LOCK.
+ROUTE_LOCK := build/.route.lock
+
+.PHONY: final-base final-reduced signoff-base signoff-reduced
+
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory OUTLINE=base signoff-outline || status=1; \
-	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline || status=1; \
+	$(MAKE) --no-print-directory scan || exit 1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-reduced || status=1; \
 	$(MAKE) --no-print-directory pin-compare PINS_BASE=build/tfoe/views/tfoe.pins \
 	  PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins || status=1; \
 	python3 scripts/scan_shift.py || status=1; \
 	scripts/four_state.sh || status=1; \
 	exit $$status
+
+final-base:
+	$(MAKE) --no-print-directory OUTLINE=base finish
+
+final-reduced:
+	$(MAKE) --no-print-directory OUTLINE=reduced finish
+
+signoff-base: final-base
+	$(MAKE) --no-print-directory OUTLINE=base signoff-outline
+
+signoff-reduced: final-base final-reduced
+	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline
 
 # SIGNOFF_ARGS passes options such as -j or --record to the command.
 SIGNOFF_ARGS ?=

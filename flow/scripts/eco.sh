@@ -16,6 +16,21 @@ eco_dir="${BUILD:?BUILD is not set}/eco"
 rm -rf "$eco_dir"
 mkdir -p "$eco_dir"
 
+# Pins that an earlier run of this outline's round stopped on are named
+# in flow/eco_reroute_pins.OUTLINE (lines with # are comments), so that
+# the first attempt routes their nets afresh and needs no stop to find
+# them. The stages before the ECO are deterministic at a fixed thread
+# count, so a rebuild meets the same pins.
+seed="flow/eco_reroute_pins.${OUTLINE:-base}"
+if [[ -f "$seed" ]]; then
+  grep -v '^[[:space:]]*#' "$seed" | sed '/^[[:space:]]*$/d' > "$eco_dir/reroute_pins" || true
+  if [[ -s "$eco_dir/reroute_pins" ]]; then
+    echo "ECO attempt 1 routes afresh the nets of $(wc -l < "$eco_dir/reroute_pins") pins named in $seed"
+  else
+    rm -f "$eco_dir/reroute_pins"
+  fi
+fi
+
 for attempt in 1 2 3; do
   log="$eco_dir/eco_$attempt.log"
   if "$@" flow/scripts/eco.tcl 2>&1 | tee "$log"; then

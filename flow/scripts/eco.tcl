@@ -19,8 +19,10 @@
 #
 # A detailed route on a routed block can stop with DRT-1231 (a pin
 # without an access point) on a net that the round did not touch.
-# flow/stages.mk then adds that pin to reroute_pins and runs the round
-# again from the routed database, at most three times in all.
+# flow/scripts/eco.sh then adds that pin to reroute_pins and runs the
+# round again from the routed database, at most three times in all. It
+# starts the file with the pins of flow/eco_reroute_pins.OUTLINE, where
+# an earlier run of the outline stopped.
 #
 # With nothing missed, the database passes through with no change
 # beyond net names.

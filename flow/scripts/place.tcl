@@ -107,9 +107,13 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 
-# Utilization is taken over the notched core of the plan, 0.895 W^2.
-set side [expr {[[$block getDieArea] dx] / double($dbu)}]
-set core_area [expr {0.895 * $side * $side}]
+# Utilization is taken over the notched core of the plan, 0.895 W^2,
+# or 0.855 W^2 in the reduced outline. W is the die height, which both
+# outlines keep.
+set side [expr {[[$block getDieArea] dy] / double($dbu)}]
+set outline base
+if {[info exists ::env(OUTLINE)]} { set outline $::env(OUTLINE) }
+set core_area [expr {[dict get {base 0.895 reduced 0.855} $outline] * $side * $side}]
 
 # --------------------------------------------------------------
 # Congestion
