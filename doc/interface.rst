@@ -92,9 +92,13 @@ rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four
 after ``reg_req``. Each reset pin must stay low for at least three cycles of
 its clock. While the core
 is in reset, a request is not acknowledged. It is executed once after the core
-leaves reset, on the registers' reset values. While the register port is in
-reset, ``reg_ack`` is low and requests are ignored. A request that is high when
-the register-port reset ends is taken as a new request.
+leaves reset, on the registers' reset values. ``reg_ack`` falls with
+``reg_rst_n`` and stays low while the register port is in reset. The pin
+reaches the port logic through a two-stage synchronizer, so a request first
+sampled at one of the first two ``reg_clk`` rising edges after the pin falls
+can still be executed once, without ``reg_ack``. Requests first sampled from
+the third edge on are ignored. A request that is high when the register-port
+reset ends is taken as a new request.
 
 2. Registers
 ============
@@ -160,8 +164,10 @@ COMMAND.CLEAR during a set                      states updated later in the set 
 Register access during a core reset             not acknowledged until the core leaves reset; executed once
                                                 afterwards, on the reset values
 Register-port reset during an access            ``reg_ack`` falls with the pin; a request registered before
-                                                the pin fell can still be executed, intact, for about 11 ns;
-                                                a request still high when the reset ends is executed again
+                                                the pin fell, or first sampled at one of the two ``reg_clk``
+                                                edges after it, can still be executed once, intact, for
+                                                about 11 ns; a request still high when the reset ends is
+                                                executed again
 Core reset during an accepted beat or report    the transfer in the cycle where the pin falls does not complete;
                                                 the set in flight and the FIFO are dropped
 Read of SET_COUNT or DROP_COUNT while it        the old or the new value
