@@ -52,7 +52,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 .PHONY: synth scan floorplan global-place place ci-flow early \
         check-floorplan check-floorplan-fault density-map test test-function test-early \
-        test-checks scan-shift scan-shift-fault four-state four-state-fault ci-flows \
+        test-checks scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
         pin-compare pin-compare-fault
 
 # --------------------------------------------------------------
@@ -179,6 +179,17 @@ four-state-fault: $(RTL_FILES) tb/four_state_tb.sv
 	! scripts/four_state.sh --fault | tee build/checks/four_state/fault/check.log
 	grep -q "rpt_valid=x" build/checks/four_state/fault/check.log
 
+reg-reset: $(RTL_FILES) tb/reg_reset_tb.sv
+	scripts/reg_reset.sh
+
+# The broken copy has no gate on reg_ack and must fail in the cases
+# where reg_rst_n falls while reg_ack is high, and in those alone.
+reg-reset-fault: $(RTL_FILES) tb/reg_reset_tb.sv
+	mkdir -p build/checks/reg_reset/fault
+	! scripts/reg_reset.sh --fault | tee build/checks/reg_reset/fault/check.log
+	grep -q "^case a[0-9]* .* FAIL$$" build/checks/reg_reset/fault/check.log
+	! grep -q "^case [bd][0-9]* .* FAIL$$" build/checks/reg_reset/fault/check.log
+
 # --------------------------------------------------------------
 # Pin comparison of the outlines
 # --------------------------------------------------------------
@@ -221,7 +232,7 @@ test-early: ci-flow
 	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_global.odb --out build/signoff/ci-early
 
 test-checks: ci-flow
-	$(MAKE) four-state four-state-fault scan-shift scan-shift-fault check-floorplan-fault pin-compare pin-compare-fault
+	$(MAKE) four-state four-state-fault reg-reset reg-reset-fault scan-shift scan-shift-fault check-floorplan-fault pin-compare pin-compare-fault
 	$(MAKE) OUTLINE=reduced check-floorplan-fault
 
 -include flow/stages.mk

@@ -69,7 +69,7 @@ S4     A register-port reset could clear the held address or data while     high
        the core was executing the write                                               only on a new request; the core half uses the register-port  sign-off ``crossings``
                                                                                       reset synchronized into ``core_clk``
 S5     The 15% growth rule alone lets the reduced outline reach 56.4%       high      the base outline's routed utilization (cells, taps and       utilization script at every       covered
-       when synthesis gives 9,000 um^2 of cells                                       macros over the notched core) is held at or below 53.5%     routed base run
+       when synthesis gives 9,000 um^2 of cells                                       macros over the notched core) is held at or below 53.5%      routed base run
                                                                                       less a margin, beside the growth budget
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
@@ -99,15 +99,16 @@ L6     The base outline's grid places an M5 strap pair and the ends of the  medi
        M6 straps in the east strip, which the plan keeps for the east pins            rows end, as in the reduced outline                          the base outline
        and their wires, and the two outlines' grids differ by those straps
        and 27 M4 to M5 cuts at the snapshot block
-L7     By reading the RTL, not by simulation: a request that rises in the   low       none yet; the interface description or the port is to be     none                              open
-       cycle where ``reg_rst_n`` falls is still registered in the two                 settled, and a bench case added
-       cycles before the internal reset and executed, while the interface
-       description says that requests are ignored during the reset
+L7     A request first sampled at one of the two ``reg_clk`` edges          low       the interface description now says so (section 1 and the     ``make reg-reset`` and its fault  covered
+       after ``reg_rst_n`` falls can still be executed, without                       reset table); a fix in the port would need the asynchronous  case ``reg-reset-fault``
+       ``reg_ack``, while the interface description said that requests                pin as data, which the crossing rules forbid
+       are ignored during the reset; found by reading the RTL and shown
+       by simulation in Icarus and Verilator
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
 L1 passes ``constrained`` and ``slack`` on both outlines (runs signoff-5 and
-signoff-6). L4 waits for the next clean-checkout run. L6 and L7 are open, as
-their rows say.
+signoff-6). L4 waits for the next clean-checkout run. L6 is open, as its row
+says. L7 rests on ``tb/reg_reset_tb.sv`` (verification plan, section 5).
 
 R7 rests on the bench run ``reset_sweep``, which resets the core at each
 ``core_clk`` cycle of one register read and one register write, and the

@@ -183,6 +183,25 @@ The monitors of the testbench check throughout that ``reg_ack`` is low while
 see both outcomes, or it has not spanned the access. On the RTL the read ran
 before the reset at 34 of 42 steps and the write at 33, and no check failed.
 
+The sweep drops ``reg_rst_n`` only at falling edges of ``reg_clk``. A
+separate testbench (``tb/reg_reset_tb.sv``, run by ``make reg-reset``) drops
+it at five phases of the clock, 0.25 to 3.80 ns after a rising edge, and
+holds the port to interface section 1. Its 36 cases check that ``reg_ack`` is
+low 1 ps after the pin falls, including while an acknowledged write is in
+flight, that a write first sampled at the first or second ``reg_clk`` edge
+after the fall is executed at most once, that one first sampled at the third
+edge or later is not executed, and that a request held over the release runs
+once. The core is kept out of reset, and CTRL is read back after each case.
+On the RTL, writes sampled at edges 0 and 1 were executed and those at edges
+2, 3, 4 and 7 were ignored. The second-edge execution that the interface
+allows needs the two ``core_clk`` synchronizers to differ by a cycle, which
+zero-delay simulation never shows, so that outcome is allowed but not
+exercised. ``make reg-reset-fault`` runs the bench on a copy of the top
+without the gate on ``reg_ack``, which fails the power-on case and the seven
+cases that reset the port while ``reg_ack`` is high, and no other. A second run of the write would only show if another write
+came between the two, so the bench cannot see a double execution that leaves
+CTRL unchanged.
+
 6. Mutants that survive
 =======================
 

@@ -2,9 +2,9 @@
 .. base-1.rst : base outline rebuilt with the reg_ack bound
 .. ============================================================
 
-==============================================
+===============================================
 Run base-1: base outline with the reg_ack bound
-==============================================
+===============================================
 
 1. Run
 ======

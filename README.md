@@ -84,7 +84,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement of
 both outlines with the floorplan and scan plan check, `signoff run --early`
 on the base outline's placed database, the floorplan check's fault case on
 both outlines, the pin comparison of the committed pin lists with its fault
-case, and the scan-shift and four-state simulations with their fault cases.
+case, and the scan-shift, four-state and register-port reset simulations with
+their fault cases.
 CI runs it through `.ci/run`.
 
 ## Flow
@@ -119,7 +120,8 @@ round, so two outlines cannot route at once on a 48 GB machine.
 of both outlines at one commit, has not been run. The reduced outline's ECO
 round stops twice on DRT-1231 before it routes clean (run reduced-1). The base outline's grid runs an M5 strap pair and
 the ends of the M6 straps into the east strip (finding L6 in
-[doc/design_review.rst](doc/design_review.rst)). A register request that
-rises in the cycle where `reg_rst_n` falls is, by reading the RTL, still
-executed (finding L7); no run shows it yet. The sign-off tool needs one list
+[doc/design_review.rst](doc/design_review.rst)). A register request first sampled at
+one of the two `reg_clk` edges after `reg_rst_n` falls can still be executed
+once, without `reg_ack` (finding L7); the interface description says so, and
+`make reg-reset` holds the port to it. The sign-off tool needs one list
 of open items, so there is no `tb/pending`.
