@@ -91,7 +91,7 @@ L2     Mutant 25, a carry of a lane-6 partial-product compressor stuck at   medi
        one-unit term error rarely moves a peak                                        truncation edges                                             in control)
 L3     R7 was only partly covered: no run reset a domain at every phase of  high      run ``reset_sweep`` (verification plan, section 5)           bench run ``reset_sweep``         covered
        a register access
-L4     Run clean-1 began at one commit and was moved to another while it    medium    a clean-checkout run starts and ends at one commit, and its  the next clean-checkout run       open
+L4     Run clean-1 began at one commit and was moved to another while it    medium    a clean-checkout run starts and ends at one commit, and its  release 1.0 (830581c)             covered
        ran, so its record did not name one commit for every stage                     record names it
 L5     The README's figures did not all name their run and commit, and the  low       every figure in the README names its run and commit; the     README                            covered
        DRC entry gave a window count without saying what the windows are              DRC entry says which windows the sign-off command samples
@@ -107,7 +107,8 @@ L7     A request first sampled at one of the two ``reg_clk`` edges          low 
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
 L1 passes ``constrained`` and ``slack`` on both outlines (runs signoff-5 and
-signoff-6). L4 waits for the next clean-checkout run. L6 is open, as its row
+signoff-6). L4 rests on release 1.0, whose clean-checkout build ran from
+start to end at commit 830581c (``runs/release-1.0.rst``). L6 is open, as its row
 says. L7 rests on ``tb/reg_reset_tb.sv`` (verification plan, section 5).
 
 R7 rests on the bench run ``reset_sweep``, which resets the core at each

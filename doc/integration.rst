@@ -109,15 +109,21 @@ The clocks enter on the south edge (``core_clk``) and the east edge
 shift. The core tree is rooted near the correlator array, and the
 ``reg_clk`` tree stays in the east pocket between 0.886W and 0.96W. The clocks
 are listed below with their insertion delay from the pin to the registers at
-SS on extracted wires.
+SS on extracted wires, from release 1.0.
 
-=========  ==========  ==========================================  =============================================
-Clock      Period      Insertion at SS                             Port registers against the mean arrival
-=========  ==========  ==========================================  =============================================
-core_clk   904.2 ps    305.8 ps mean, 211.6 to 343.9 ps over       west -11.7 to +21.2 ps, north -11.7 to +10.9
-                       7,178 registers (run route-1)               ps (run clean-1)
-reg_clk    4069.0 ps   not recorded in a run; in the models        -
-=========  ==========  ==========================================  =============================================
+=========  ==========  =========  ==============================  ==============================
+Clock      Period      Outline    Insertion at SS                 Port registers against the
+                                                                  mean arrival
+=========  ==========  =========  ==============================  ==============================
+core_clk   904.2 ps    base       306.3 ps mean, 212.2 to 344.8   west -12.2 to +21.3 ps,
+                                  ps over 7,178 registers         north -12.2 to +10.4 ps
+core_clk   904.2 ps    reduced    311.4 ps mean, 214.4 to 355.1   west +3.3 to +43.8 ps,
+                                  ps over 7,178 registers         north +15.8 to +24.6 ps
+reg_clk    4069.0 ps   base       114.9 ps mean, 111.7 to 117.3   -
+                                  ps over 83 registers
+reg_clk    4069.0 ps   reduced    114.9 ps mean, 112.7 to 118.0   -
+                                  ps over 83 registers
+=========  ==========  =========  ==============================  ==============================
 
 The timing models carry the insertion in their arcs, from the clock pin. The
 port budgets of section 5 count from the mean clock arrival at the block's
@@ -207,9 +213,10 @@ M7     0.544          21.6         straps, the block's supply pins
 The block takes 3% per rail of the chip's static IR-drop budget, counted from
 its M7 pins to its cells (21 mV at 0.7 V). The chip's drop up to those pins
 adds to it and must fit in the rest of the chip's budget. The block's drop was
-1.16% (8.1 mV) at 64.5 mW (run signoff-4). Sign-off feeds the grid at every M7
-strap, since its configuration names no supply sources, so the chip must
-connect every strap from M8. The reduced outline has not been measured.
+1.16% (8.1 mV) in the base outline and 1.12% (7.8 mV) in the reduced one, at
+64.5 mW (release 1.0). Sign-off feeds the grid at every M7 strap, since its
+configuration names no supply sources, so the chip must connect every strap
+from M8.
 
 8. Views
 ========
@@ -289,13 +296,15 @@ with a 10% derate on its delays and checks. The following figures rest on that
 view and are therefore estimates:
 
 * setup and hold slack at SS and FF on paths that start or end at an SRAM;
-* the power of 64.5 mW on the workload (run signoff-4), which holds the
+* the power of 64.5 mW on the workload (release 1.0, both outlines), which holds the
   macros' own Liberty power with the stated 2.0 mW per 256x64 and 1.2 mW per
-  256x34 added (30.7 mW for the macros in run signoff-2);
-* the static IR drop of 1.16% (run signoff-4), which follows from that power.
+  256x34 added (30.7 mW for the macros);
+* the static IR drop of 1.16% (base) and 1.12% (reduced), which follows from
+  that power.
 
-The worst setup and hold paths of run signoff-4 (+40.6 ps at SS and +9.9 ps
-at FF) pass no SRAM.
+The worst setup and hold paths of release 1.0 pass no SRAM: +40.6 ps (base)
+and +20.2 ps (reduced) at SS, both from ``rpt_ready`` into the report FIFO,
+and +9.9 ps and +9.0 ps at FF.
 
 The timing models' port arcs end at registers, not at SRAMs, so they rest on
 the cell libraries of their corner.

@@ -46,16 +46,20 @@ reduced-1    reduced outline     placement        +23.0      0         +20.8    
 reduced-1    reduced outline     detailed route   +20.2      0         -0.2       0         0      -
 reduced-1    reduced outline     ECO              +20.7      0         +9.5       0         0      10,666
 signoff-6    reduced outline     sign-off         +20.2      0         +9.0       0         0      10,666
+release-1.0  base outline        sign-off         +40.6      0         +9.9       0         0      10,649
+release-1.0  reduced outline     sign-off         +20.2      0         +9.0       0         0      10,666
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
 floorplan-0.rst, synth-1.rst, synth-2.rst, place-2.rst, place-3.rst,
 place-4.rst, the clock tree, route and ECO runs, signoff-1.rst,
 signoff-2.rst, clean-1.rst, base-1.rst, signoff-5.rst, reduced-1.rst and
-signoff-6.rst. Runs
+signoff-6.rst, and release-1.0.rst. Runs
 base-1 and signoff-5 rebuilt and signed off the base outline with the reg_ack
-bound; reduced-1 and signoff-6 built and signed off the reduced outline. Run clean-1 is ``make signoff`` from a clean
-checkout. Its own sign-off run failed only on pending rows that nothing failed
+bound; reduced-1 and signoff-6 built and signed off the reduced outline. Release 1.0 (tag ``v1.0``) is
+``make signoff`` of both outlines from a clean checkout at one commit, and
+both configurations passed ``signoff run --release``. Run clean-1 is ``make signoff`` from a clean
+checkout of the base outline. Its own sign-off run failed only on pending rows that nothing failed
 under and on the recorded figures, so it has no slack figure in the table.
 signoff-4 judged the same build with those rows removed. place-3 and place-4 share the netlist and floorplan, and
 differ in the constraints and in one port buffer too many on scan_en and
@@ -82,8 +86,8 @@ Command                            Result
 =================================  ==================================================
 
 The placed layout of place-4 is in ``place.png`` and the routed layout of
-clean-1 in ``route.png``, and that of the reduced outline (reduced-1) in
-``tfoe_reduced.png``.
+clean-1 in ``route.png``, and that of the reduced outline (reduced-1, rebuilt
+unchanged from release 1.0) in ``tfoe_reduced.png``.
 
 Run signoff-4 judged clean-1's build with ``--record``, which renewed
 ``signoff.csv``, and passed every check:
