@@ -25,11 +25,39 @@ $(error OUTLINE is base or reduced)
 endif
 export OUTLINE
 
+# ECO=eco1 selects the reduced outline's functional ECO 1, which starts
+# from that outline's final database and has a folder of its own.
+ECO ?=
+ifeq ($(ECO),eco1)
+ifneq ($(OUTLINE),reduced)
+$(error ECO 1 is made on the reduced outline)
+endif
+BUILD := build/tfoe_reduced_eco1
+NAME  := tfoe_reduced_eco1
+else ifneq ($(ECO),)
+$(error ECO is empty or eco1)
+endif
+
 # Die side in um, set by the 50% rule on the scan netlist.
 W ?= 207.36
 export W
 
-OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+# --------------------------------------------------------------
+# Memory
+# --------------------------------------------------------------
+
+# Stages that can run side by side each claim their measured peak from
+# a pool of MEMORY_BUDGET_GB and wait until it is free (runs/memory.rst).
+MEMORY_BUDGET_GB ?= 40
+export MEMORY_BUDGET_GB
+MEMORY_POOL    ?= build/.memory/pool
+MEMORY_GATE    := python3 scripts/memory_gate.py --pool $(MEMORY_POOL)
+MEMORY_ROUTE   := 30
+MEMORY_SIGNOFF := 12
+MEMORY_STAGE   := 8
+
+OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD      = $(MEMORY_GATE) --gb $(MEMORY_STAGE) --name $(NAME)-$(notdir $@) -- $(OPENROAD_RUN)
 
 # The placed layout picture is drawn without a display.
 export QT_QPA_PLATFORM := offscreen
@@ -52,8 +80,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 .PHONY: synth scan floorplan global-place place ci-flow early \
         check-floorplan check-floorplan-fault density-map test test-function test-early \
-        test-checks scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
-        pin-compare pin-compare-fault
+        test-checks test-eco1 scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
+        pin-compare pin-compare-fault pin-compare-eco1 pin-compare-eco1-fault
 
 # --------------------------------------------------------------
 # Synthesis
@@ -210,14 +238,30 @@ pin-compare-fault:
 	grep -q "^FAIL  east pins: 2 fault" build/checks/pins/fault/check.log
 	test $$(grep -c "^PASS " build/checks/pins/fault/check.log) -eq 4
 
+# ECO 1 keeps every pin of the reduced outline. The committed lists by
+# default; make signoff gives the built ones.
+PINS_ECO1 ?= views/tfoe_reduced_eco1.pins
+
+pin-compare-eco1:
+	python3 scripts/pin_compare.py --same $(PINS_REDUCED) $(PINS_ECO1)
+
+# The list with reg_addr[3] and reg_addr[4] swapped must fail on pins
+# and pass on the outline.
+pin-compare-eco1-fault:
+	mkdir -p build/checks/pins/fault_eco1
+	! python3 scripts/pin_compare.py --same views/tfoe_reduced.pins tests/cases/pins_east_swap.pins | tee build/checks/pins/fault_eco1/check.log
+	grep -q "^FAIL  pins: 2 fault" build/checks/pins/fault_eco1/check.log
+	grep -q "^PASS  outline" build/checks/pins/fault_eco1/check.log
+
 # --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
 
-# The function checks and the flow run side by side: 6 threads for the
-# simulations, 8 for the flow.
+# The function checks, ECO 1's function checks on the patched RTL and
+# the flow run side by side: 6 threads for the simulations of the
+# release 1.0 RTL, 4 for the patched RTL, 8 for the flow.
 test:
-	$(MAKE) -j2 test-function ci-flows
+	$(MAKE) -j3 test-function ci-flows test-eco1
 	$(MAKE) test-early test-checks
 
 ci-flows:
@@ -228,14 +272,24 @@ test-function:
 	python3 -m pytest -q tests
 	signoff run signoff/tfoe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
+test-eco1: eco1-source
+	signoff run signoff/tfoe_reduced_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco1
+	$(MAKE) NUM_CORES=4 eco1-synth
+
+# Every level's constraints at its earliest database: the two outlines
+# at global placement, ECO 1 on its patched synthesis.
 test-early: ci-flow
-	signoff run signoff/tfoe.toml --early $(BUILD)/place/tfoe_global.odb --out build/signoff/ci-early
+	signoff run signoff/tfoe.toml --early build/tfoe/place/tfoe_global.odb --out build/signoff/ci-early
+	signoff run signoff/tfoe_reduced.toml --early build/tfoe_reduced/place/tfoe_global.odb --out build/signoff/ci-early-reduced
+	signoff run signoff/tfoe_reduced_eco1.toml --early $(ECO1_SYNTH)/1_synth.v --out build/signoff/ci-early-eco1
 
 test-checks: ci-flow
 	$(MAKE) four-state four-state-fault reg-reset reg-reset-fault scan-shift scan-shift-fault check-floorplan-fault pin-compare pin-compare-fault
 	$(MAKE) OUTLINE=reduced check-floorplan-fault
+	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1-fault
 
 -include flow/stages.mk
 -include flow/views.mk
+-include flow/eco1.mk
 
 FORCE:

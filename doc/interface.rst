@@ -93,12 +93,22 @@ after ``reg_req``. Each reset pin must stay low for at least three cycles of
 its clock. While the core
 is in reset, a request is not acknowledged. It is executed once after the core
 leaves reset, on the registers' reset values. ``reg_ack`` falls with
-``reg_rst_n`` and stays low while the register port is in reset. The pin
-reaches the port logic through a two-stage synchronizer, so a request first
-sampled at one of the first two ``reg_clk`` rising edges after the pin falls
-can still be executed once, without ``reg_ack``. Requests first sampled from
-the third edge on are ignored. A request that is high when the register-port
-reset ends is taken as a new request.
+``reg_rst_n`` and stays low while the register port is in reset. ``reg_irq``
+is low from the third ``reg_clk`` rising edge after the fall until the reset
+ends.
+
+No request is executed while the register port is in reset. A request first
+sampled at a ``reg_clk`` rising edge more than 904.2 ps (one core period) after
+``reg_rst_n`` falls is never executed: a write leaves every register as it was,
+and a read has no side effect. Whether a request first sampled within those
+904.2 ps is executed is not defined. A request registered before the fall can
+still be executed once, intact. A request that is high when the register-port
+reset ends is taken as a new request. This is release 1.1, made as ECO 1 on the
+reduced outline. Release 1.0, which both outlines carry, reaches the port logic
+through the two-stage reset synchronizer only, so a request first sampled at
+one of the first two ``reg_clk`` rising edges after the pin falls can still be
+executed once there, without ``reg_ack``, and requests from the third edge on
+are ignored.
 
 2. Registers
 ============
@@ -164,10 +174,12 @@ COMMAND.CLEAR during a set                      states updated later in the set 
 Register access during a core reset             not acknowledged until the core leaves reset; executed once
                                                 afterwards, on the reset values
 Register-port reset during an access            ``reg_ack`` falls with the pin; a request registered before
-                                                the pin fell, or first sampled at one of the two ``reg_clk``
-                                                edges after it, can still be executed once, intact, for
-                                                about 11 ns; a request still high when the reset ends is
-                                                executed again
+                                                the pin fell can still be executed once, intact; one first
+                                                sampled within 904.2 ps after the fall may or may not be
+                                                executed, and any later one is not (release 1.1; release 1.0
+                                                can execute one first sampled at either of the two edges
+                                                after the fall); a request still high when the reset ends
+                                                is executed again
 Core reset during an accepted beat or report    the transfer in the cycle where the pin falls does not complete;
                                                 the set in flight and the FIFO are dropped
 Read of SET_COUNT or DROP_COUNT while it        the old or the new value

@@ -29,17 +29,21 @@ route: $(BUILD)/route/tfoe_route.odb
 $(eval $(call inputs,route,flow/scripts/route.tcl $(STAGE_TCL) constraints/func.sdc))
 $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.sha256
 	mkdir -p $(BUILD)/route
-	flock $(ROUTE_LOCK) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name route-$(NAME) -- \
+	  $(OPENROAD_RUN) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 # --------------------------------------------------------------
 # ECO
 # --------------------------------------------------------------
 
+# ECO 1 has a stage of its own (flow/eco1.mk).
+ifeq ($(ECO),)
 eco: $(BUILD)/eco/tfoe_eco.odb
 
 $(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(OUTLINE)) $(STAGE_TCL) constraints/func.sdc))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256
-	flock $(ROUTE_LOCK) flow/scripts/eco.sh $(OPENROAD)
+	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(OPENROAD_RUN)
+endif
 
 # --------------------------------------------------------------
 # Finish
@@ -88,21 +92,23 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 # if any of them did. After the shared synthesis and scan stages, the
 # two outlines are built side by side, and each is signed off as soon
 # as what it needs is built. The reduced outline's sign-off compares it
-# with the base outline's final database, so it waits for both final
-# databases. The route and ECO stages each hold about 28 GB in detailed
-# routing, so they take turns on ROUTE_LOCK.
-ROUTE_LOCK := build/.route.lock
-
-.PHONY: final-base final-reduced signoff-base signoff-reduced
+# with the base outline's final database, and ECO 1 starts from the
+# reduced outline's, so each waits for what it needs. Every stage
+# claims its peak memory from one pool, so route and ECO (about 29 GB
+# each) never run beside each other or beside a sign-off run.
+.PHONY: final-base final-reduced final-eco1 signoff-base signoff-reduced signoff-eco1 eco1-checks
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory scan || exit 1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-reduced || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-base signoff-reduced signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory pin-compare PINS_BASE=build/tfoe/views/tfoe.pins \
 	  PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins || status=1; \
+	$(MAKE) --no-print-directory pin-compare-eco1 PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins \
+	  PINS_ECO1=build/tfoe_reduced_eco1/views/tfoe_reduced_eco1.pins || status=1; \
 	python3 scripts/scan_shift.py || status=1; \
 	scripts/four_state.sh || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 final-base:
@@ -111,18 +117,25 @@ final-base:
 final-reduced:
 	$(MAKE) --no-print-directory OUTLINE=reduced finish
 
+final-eco1: final-reduced
+	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 finish
+
 signoff-base: final-base
 	$(MAKE) --no-print-directory OUTLINE=base signoff-outline
 
 signoff-reduced: final-base final-reduced
 	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline
 
+signoff-eco1: final-reduced final-eco1
+	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 signoff-outline
+
 # SIGNOFF_ARGS passes options such as -j or --record to the command.
 SIGNOFF_ARGS ?=
 
 signoff-outline: finish views
 	status=0; \
-	signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) $(SIGNOFF_ARGS) || status=1; \
+	$(MEMORY_GATE) --gb $(MEMORY_SIGNOFF) --name signoff-$(NAME) -- \
+	  signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	CHECK_DB=$(BUILD)/eco/tfoe_eco.odb CHECK_SPEF=$(BUILD)/eco/tfoe_eco.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	$(MAKE) --no-print-directory model-compare || status=1; \

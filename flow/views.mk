@@ -9,7 +9,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(NAME)_$(corner).lib)
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(NAME)_$(mode).sdc)
-VIEW_SESSION := VIEW_NAME=$(NAME) $(OPENROAD) flow/scripts/views.tcl
+VIEW_SESSION  = VIEW_NAME=$(NAME) $(OPENROAD) flow/scripts/views.tcl
 
 views: $(VIEWS)/$(NAME).gds $(VIEWS)/$(NAME).v $(VIEWS)/$(NAME).lef $(VIEWS)/$(NAME).pins \
        $(VIEWS)/$(NAME)_rcmax.spef $(VIEWS)/$(NAME)_rcmin.spef $(VIEW_LIBS) $(VIEW_SDCS)

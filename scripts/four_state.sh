@@ -8,11 +8,21 @@ cd "$(dirname "$0")/.."
 
 work=build/checks/four_state
 mode=normal
-case "${1:-}" in
-  "")      ;;
-  --fault) mode=fault; work=$work/fault ;;
-  *)       echo "usage: $0 [--fault]"; exit 2 ;;
-esac
+design=design.json
+usage() {
+  echo "usage: $0 [--fault] [--design FILE] [--work DIR]"
+  exit 2
+}
+while (($#)); do
+  case "$1" in
+    --fault)  mode=fault ;;
+    --design) (($# > 1)) || usage; design=$2; shift ;;
+    --work)   (($# > 1)) || usage; work=$2; shift ;;
+    *)        usage ;;
+  esac
+  shift
+done
+[[ $mode == fault ]] && work=$work/fault
 mkdir -p "$work"
 
 give_up() {
@@ -25,9 +35,9 @@ give_up() {
 # Sources
 # --------------------------------------------------------------
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") ||
-  give_up "cannot read the file list of design.json"
-[[ -n $files ]] || give_up "design.json lists no RTL files"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") ||
+  give_up "cannot read the file list of $design"
+[[ -n $files ]] || give_up "$design lists no RTL files"
 
 # The broken copy drops the reset of the report FIFO's valid flags,
 # which must leave rpt_valid unknown once the core reset is released.

@@ -90,10 +90,36 @@ def report(results, name, faults, detail):
         print(f"PASS  {name}: {detail}")
 
 
+def compare_same(before, after, results):
+    """An ECO keeps the outline and every pin exactly."""
+    faults = []
+    if after.die != before.die:
+        faults.append("the die differs")
+    if after.notch != before.notch:
+        faults.append("the notch differs")
+    report(results, "outline", faults, f"die and notch equal, east edge at {um(before.die[2])} um")
+
+    faults = [f"{name} only in the first list" for name in sorted(set(before.pins) - set(after.pins))]
+    faults += [f"{name} only in the second list" for name in sorted(set(after.pins) - set(before.pins))]
+    common = sorted(set(before.pins) & set(after.pins))
+    for name in common:
+        for key in ("direction", "edge", "layer", "x", "y"):
+            if before.pins[name][key] != after.pins[name][key]:
+                shown = [um(pin[key]) if key in ("x", "y") else pin[key] for pin in (before.pins[name], after.pins[name])]
+                faults.append(f"{name} {key} {shown[0]} -> {shown[1]}")
+    report(results, "pins", faults, f"{len(common)} pins with the same direction, edge, layer and position")
+
+    verdict = "PASS" if all(results) else "FAIL"
+    print(f"PIN COMPARE {verdict}")
+    return 0 if all(results) else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the reduced outline's pin list with the base outline's.")
     parser.add_argument("base")
     parser.add_argument("reduced")
+    parser.add_argument("--same", action="store_true",
+                        help="the second list is an ECO of the first's outline and must equal it")
     arguments = parser.parse_args()
 
     try:
@@ -104,6 +130,8 @@ def main():
         print("PIN COMPARE FAIL")
         return 1
     results = []
+    if arguments.same:
+        return compare_same(base, reduced, results)
 
     # Outlines
     faults = []

@@ -30,6 +30,8 @@ OWN_MODELS = [
     "tb/models/fakeram7_256x34.sv",
 ]
 
+EXTRA_MODELS = []
+
 
 class InputProblem(Exception):
     pass
@@ -160,12 +162,34 @@ def link_inversions(net, netlist, drivers):
     raise InputProblem(f"link through {net} does not end within 64 cells")
 
 
+# A flop without scan pins (one with an asynchronous clear) takes its
+# chain through an AO22 on its D pin, whose A1 is the scan enable and
+# A2 the previous flop.
+def scan_input(pins, netlist, drivers):
+    if pins.get("D") not in drivers:
+        return None
+    name, cell = drivers[pins["D"]]
+    if not cell.startswith("AO22"):
+        return None
+    mux = netlist["instances"][name]["pins"]
+    enable = mux.get("A1")
+    for _ in range(64):
+        if enable == "scan_en":
+            return mux.get("A2")
+        if enable not in drivers or not re.match(r"(BUF|HB)", drivers[enable][1]):
+            return None
+        enable = netlist["instances"][drivers[enable][0]]["pins"].get("A")
+    return None
+
+
 def chain_inversions(chain, netlist, drivers):
     inversions = 0
     for flop in chain["flops"]:
         if flop not in netlist["instances"]:
             raise InputProblem(f"chain {chain['index']}: {flop} is not in the netlist")
         pins = netlist["instances"][flop]["pins"]
+        if "SI" not in pins and scan_input(pins, netlist, drivers):
+            pins = dict(pins, SI=scan_input(pins, netlist, drivers))
         if "SI" not in pins or "QN" not in pins:
             raise InputProblem(f"chain {chain['index']}: {flop} has no SI or QN connection")
         inversions += 1 + link_inversions(pins["SI"], netlist, drivers)
@@ -338,7 +362,7 @@ def make_cell_models(work):
 
 def simulate(netlist_path, bench, models, work):
     binary = os.path.join(work, "scan_shift.vvp")
-    run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, netlist_path, models, *OWN_MODELS],
+    run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, netlist_path, models, *OWN_MODELS, *EXTRA_MODELS],
         os.path.join(work, "iverilog.log"))
     run(["vvp", "-n", binary], os.path.join(work, "vvp.log"))
     with open(os.path.join(work, "vvp.log")) as log:
@@ -405,6 +429,7 @@ def main():
     parser.add_argument("--work", default="build/checks/scan")
     parser.add_argument("--fault", action="store_true", help="check a copy with one chain broken, which must fail")
     parser.add_argument("--fault-chain", type=int, default=7)
+    parser.add_argument("--models", nargs="*", default=[], help="cell models beyond tb/models")
     arguments = parser.parse_args()
 
     try:
@@ -422,7 +447,8 @@ def main():
             netlist = read_netlist(netlist_path)
 
         models = make_cell_models(work)
-        drivers = drivers_of(netlist, cell_outputs([models, *OWN_MODELS]))
+        EXTRA_MODELS.extend(arguments.models)
+        drivers = drivers_of(netlist, cell_outputs([models, *OWN_MODELS, *EXTRA_MODELS]))
         inversions = [chain_inversions(chain, netlist, drivers) for chain in chains]
 
         bench = os.path.join(work, "scan_shift_tb.v")

@@ -1,0 +1,6 @@
+# ==============================================================
+# write_netlist.tcl : flat netlist of a synthesized database
+# ==============================================================
+
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST)

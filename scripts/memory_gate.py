@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ==============================================================
+# memory_gate.py : run a stage within the machine's memory budget
+# ==============================================================
+"""Usage: memory_gate.py --gb N --name STAGE [--pool FILE] -- COMMAND...
+
+The stage waits until N GB of the pool are free, holds them while
+COMMAND runs, and samples the resident memory of COMMAND's process
+tree every two seconds. Its peak is appended to the pool's record.
+"""
+
+import argparse
+import fcntl
+import os
+import subprocess
+import sys
+import time
+
+PAGE = os.sysconf("SC_PAGE_SIZE")
+
+
+def load(handle):
+    handle.seek(0)
+    claims = []
+    for line in handle.read().splitlines():
+        pid, gigabytes, name = line.split(maxsplit=2)
+        claims.append((int(pid), float(gigabytes), name))
+    return claims
+
+
+def alive(pid):
+    try:
+        os.kill(pid, 0)
+    except ProcessLookupError:
+        return False
+    except PermissionError:
+        return True
+    return True
+
+
+def store(handle, claims):
+    handle.seek(0)
+    handle.truncate()
+    handle.write("".join(f"{pid} {gigabytes} {name}\n" for pid, gigabytes, name in claims))
+    handle.flush()
+
+
+def claim(pool, budget, gigabytes, name):
+    announced = False
+    while True:
+        with open(pool, "a+") as handle:
+            fcntl.flock(handle, fcntl.LOCK_EX)
+            claims = [entry for entry in load(handle) if alive(entry[0])]
+            held = sum(entry[1] for entry in claims)
+            if held + gigabytes <= budget or not claims:
+                claims.append((os.getpid(), gigabytes, name))
+                store(handle, claims)
+                return held
+            store(handle, claims)
+        if not announced:
+            holders = ", ".join(f"{entry[2]} {entry[1]:g} GB" for entry in claims)
+            print(f"memory gate: {name} waits for {gigabytes:g} GB; held: {holders}", flush=True)
+            announced = True
+        time.sleep(10)
+
+
+def release(pool):
+    with open(pool, "a+") as handle:
+        fcntl.flock(handle, fcntl.LOCK_EX)
+        claims = [entry for entry in load(handle) if entry[0] != os.getpid() and alive(entry[0])]
+        store(handle, claims)
+
+
+def tree_rss(root):
+    children = {}
+    rss = {}
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open(f"/proc/{entry}/stat") as handle:
+                fields = handle.read().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        pid = int(entry)
+        children.setdefault(int(fields[1]), []).append(pid)
+        rss[pid] = int(fields[21]) * PAGE
+    total = 0
+    stack = [root]
+    while stack:
+        pid = stack.pop()
+        total += rss.get(pid, 0)
+        stack.extend(children.get(pid, []))
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gb", type=float, required=True)
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--pool", default="build/.memory/pool")
+    parser.add_argument("--budget", type=float, default=float(os.environ.get("MEMORY_BUDGET_GB", 40)))
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if not command:
+        parser.error("no command given")
+
+    pool_dir = os.path.dirname(args.pool) or "."
+    os.makedirs(pool_dir, exist_ok=True)
+    others = claim(args.pool, args.budget, args.gb, args.name)
+    start = time.time()
+    peak = 0
+    try:
+        process = subprocess.Popen(command)
+        while process.poll() is None:
+            peak = max(peak, tree_rss(process.pid))
+            time.sleep(2)
+        status = process.returncode
+    finally:
+        release(args.pool)
+
+    # Peaks are in GB of resident memory, with what else was held at the start.
+    minutes = (time.time() - start) / 60
+    line = (f"{args.name:<28} claimed {args.gb:5.1f} GB  peak {peak / 2**30:5.1f} GB  "
+            f"beside {others:5.1f} GB  {minutes:6.1f} min  exit {status}")
+    with open(os.path.join(pool_dir, "peaks.txt"), "a") as handle:
+        handle.write(line + "\n")
+    print(f"memory gate: {line}", flush=True)
+    if peak > args.gb * 2**30:
+        print(f"memory gate: WARNING {args.name} peaked above its claim of {args.gb:g} GB", flush=True)
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
