@@ -53,7 +53,7 @@ export MEMORY_BUDGET_GB
 MEMORY_POOL    ?= build/.memory/pool
 MEMORY_GATE    := python3 scripts/memory_gate.py --pool $(MEMORY_POOL)
 MEMORY_ROUTE   := 30
-MEMORY_SIGNOFF := 12
+MEMORY_SIGNOFF := 22
 MEMORY_STAGE   := 8
 
 OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)

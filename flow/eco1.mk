@@ -77,17 +77,23 @@ ECO1_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7
 
 ifeq ($(ECO),eco1)
 
-$(BUILD)/eco/patch.tcl: $(ECO1_SYNTH)/flat.v $(ECO1_START)/final.odb flow/scripts/eco_patch.py
+# The patch files are rewritten only when their content changes, and
+# the ECO stage follows patch.tcl.
+$(eval $(call inputs,eco1_patch,flow/scripts/eco_patch.py))
+$(BUILD)/eco/patch.stamp: $(ECO1_SYNTH)/flat.v $(ECO1_START)/final.odb $(BUILD)/inputs/eco1_patch.sha256
 	mkdir -p $(BUILD)/eco
 	python3 flow/scripts/eco_patch.py --start $(ECO1_START)/final.v --patched $(ECO1_SYNTH)/flat.v \
 	  --liberty $(ECO1_LIBS) --out $(BUILD)/eco | tee $(BUILD)/eco/patch.log
+	touch $@
+
+$(BUILD)/eco/patch.tcl $(BUILD)/eco/renamed.txt: $(BUILD)/eco/patch.stamp ;
 
 eco: $(BUILD)/eco/tfoe_eco.odb
 
 $(eval $(call inputs,eco1,flow/scripts/eco1.tcl $(STAGE_TCL) constraints/func.sdc))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/eco/patch.tcl $(ECO1_START)/final.odb $(BUILD)/inputs/eco1.sha256
 	ECO_START=$(ECO1_START)/final.odb $(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- \
-	  $(OPENROAD) flow/scripts/eco1.tcl 2>&1 | tee $(BUILD)/eco/eco1.log
+	  $(OPENROAD_RUN) flow/scripts/eco1.tcl 2>&1 | tee $(BUILD)/eco/eco1.log
 
 endif
 
@@ -118,8 +124,6 @@ four-state-eco1: eco1-source
 $(ECO1_BUILD)/eco/chains.txt: $(BASE)/scan/tfoe_chains.txt $(ECO1_BUILD)/eco/renamed.txt
 	awk 'NR == FNR { name[$$1] = $$2; next } ($$0 in name) { print name[$$0]; next } { print }' \
 	  $(ECO1_BUILD)/eco/renamed.txt $(BASE)/scan/tfoe_chains.txt > $@
-
-$(ECO1_BUILD)/eco/renamed.txt: $(ECO1_BUILD)/eco/patch.tcl
 
 ECO1_SCAN_SHIFT := python3 scripts/scan_shift.py --netlist $(ECO1_BUILD)/final/final.v \
                    --chains $(ECO1_BUILD)/eco/chains.txt --models $(ECO1_SOURCE)/tb/models/ICGx5_ASAP7_75t_L.sv

@@ -6,7 +6,8 @@
 
 The stage waits until N GB of the pool are free, holds them while
 COMMAND runs, and samples the resident memory of COMMAND's process
-tree every two seconds. Its peak is appended to the pool's record.
+tree, every two seconds after the first few. Its peak is appended to
+the pool's record.
 """
 
 import argparse
@@ -113,9 +114,11 @@ def main():
     peak = 0
     try:
         process = subprocess.Popen(command)
+        interval = 0.1
         while process.poll() is None:
             peak = max(peak, tree_rss(process.pid))
-            time.sleep(2)
+            time.sleep(interval)
+            interval = min(2.0, interval * 2)
         status = process.returncode
     finally:
         release(args.pool)

@@ -182,9 +182,11 @@ lassign [corner_slack ss min] hold_ss_worst hold_ss_total
 lassign [corner_slack ff min] hold_ff_worst hold_ff_total
 foreach inst $new_insts {
   if {[[$inst getMaster] findMTerm RESETN] eq "NULL"} continue
+  # Recovery at the clear covers its release only. The falling pin is
+  # bounded through the flop's clear arc, up to the core synchronizer.
   set clear_pin [get_pins "[$inst getName]/RESETN"]
   report_checks -path_delay max -scenes ss -to $clear_pin -format full_clock_expanded -digits 1 > $reports/clear_paths.rpt
-  report_checks -path_delay max -scenes ss -from [get_ports reg_rst_n] -to $clear_pin -digits 1 >> $reports/clear_paths.rpt
+  report_checks -path_delay max -scenes ss -from [get_ports reg_rst_n] -through $clear_pin -digits 1 >> $reports/clear_paths.rpt
 }
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/hold_paths.rpt
