@@ -86,7 +86,7 @@ $(BUILD)/eco/patch.stamp: $(ECO1_SYNTH)/flat.v $(ECO1_START)/final.odb $(BUILD)/
 	  --liberty $(ECO1_LIBS) --out $(BUILD)/eco | tee $(BUILD)/eco/patch.log
 	touch $@
 
-$(BUILD)/eco/patch.tcl $(BUILD)/eco/renamed.txt: $(BUILD)/eco/patch.stamp ;
+$(BUILD)/eco/patch.tcl: $(BUILD)/eco/patch.stamp ;
 
 eco: $(BUILD)/eco/tfoe_eco.odb
 
@@ -120,19 +120,16 @@ reg-reset-eco1-netlist: eco1-source
 four-state-eco1: eco1-source
 	scripts/four_state.sh --design $(ECO1_SOURCE)/design.json --work build/checks/four_state_eco1
 
-# The chain list of the scan stage, with the replaced registers renamed
-$(ECO1_BUILD)/eco/chains.txt: $(BASE)/scan/tfoe_chains.txt $(ECO1_BUILD)/eco/renamed.txt
-	awk 'NR == FNR { name[$$1] = $$2; next } ($$0 in name) { print name[$$0]; next } { print }' \
-	  $(ECO1_BUILD)/eco/renamed.txt $(BASE)/scan/tfoe_chains.txt > $@
-
+# The replaced register keeps its name, so the scan stage's chain list
+# serves the ECO netlist as well.
 ECO1_SCAN_SHIFT := python3 scripts/scan_shift.py --netlist $(ECO1_BUILD)/final/final.v \
-                   --chains $(ECO1_BUILD)/eco/chains.txt --models $(ECO1_SOURCE)/tb/models/ICGx5_ASAP7_75t_L.sv
+                   --chains $(BASE)/scan/tfoe_chains.txt --models $(ECO1_SOURCE)/tb/models/ICGx5_ASAP7_75t_L.sv
 
-scan-shift-eco1: $(ECO1_BUILD)/eco/chains.txt
+scan-shift-eco1: eco1-source
 	$(ECO1_SCAN_SHIFT) --work build/checks/scan_eco1
 
 # Chain 7 loses one flop in the broken copy and must fail alone.
-scan-shift-eco1-fault: $(ECO1_BUILD)/eco/chains.txt
+scan-shift-eco1-fault: eco1-source
 	mkdir -p build/checks/scan_eco1/fault
 	! $(ECO1_SCAN_SHIFT) --work build/checks/scan_eco1 --fault | tee build/checks/scan_eco1/fault/check.log
 	grep -q "^chain  7 .* FAIL" build/checks/scan_eco1/fault/check.log

@@ -33,3 +33,20 @@ tfoe_reduced,setup_slack_ns,0.020161
 tfoe_reduced,synth_cells,81753
 tfoe_reduced,timed_endpoints,31064
 tfoe_reduced,wire_length_um,370336
+tfoe_reduced_eco1,bench_occasion_cycles,45359
+tfoe_reduced_eco1,bench_passes,19
+tfoe_reduced_eco1,bench_report_latency,45422
+tfoe_reduced_eco1,cell_area_um2,10666.5
+tfoe_reduced_eco1,core_area_um2,40947.4
+tfoe_reduced_eco1,die_area_um2,41278.1
+tfoe_reduced_eco1,excepted_endpoints,396
+tfoe_reduced_eco1,exceptions,18
+tfoe_reduced_eco1,hold_slack_ns,0.009081
+tfoe_reduced_eco1,max_delays_ns,4.9732
+tfoe_reduced_eco1,period_ns,0.9042
+tfoe_reduced_eco1,power_mw,64.5304
+tfoe_reduced_eco1,report_latency_margin,1646
+tfoe_reduced_eco1,setup_slack_ns,0.019989
+tfoe_reduced_eco1,synth_cells,81754
+tfoe_reduced_eco1,timed_endpoints,31063
+tfoe_reduced_eco1,wire_length_um,370333

@@ -15,18 +15,16 @@ gds   = "build/tfoe_reduced_eco1/final/final.gds"
 # Comparison with the reduced outline's final database
 # --------------------------------------------------------------
 
-# The patch replaces the request hold register, whose new cell has an
-# asynchronous clear and no scan pins. Its old scan flop is removed;
-# the new flop, the AO22 and inverter that form its scan mux on
-# scan_en, and the tie of its set pin are added. Fill is taken out in
-# a window around the old flop to make room and put back afterwards.
+# The patch replaces the request hold register, under its own name, by
+# a flop with an asynchronous clear and no scan pins. Its scan mux (an
+# AO22 and an inverter on scan_en) and the tie of its set pin are new
+# gates that change no register's function, so the check counts them
+# as added cells and not as changes, and it leaves fill out.
 [frozen]
 start  = "build/tfoe_reduced/final/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["u_reg_port/held_request$_SDFF_PP0_", "u_reg_port/held_request$_DFF_PN0_",
-          "u_reg_port/held_request_scan_mux", "u_reg_port/held_request_scan_inv",
-          "u_reg_port/held_request_tie", "FILLER_*", "ECO1_FILLER_*"]
-reason = "ECO 1 replaces u_reg_port.held_request by a flop with an asynchronous clear, kept in its scan chain by a mux on scan_en, with its set pin tied; fill is removed around it and placed again"
+except = ["u_reg_port/held_request$_SDFF_PP0_"]
+reason = "ECO 1 replaces u_reg_port.held_request by a flop with an asynchronous clear from reg_rst_sync_n, so that no request sampled after reg_rst_n falls is executed"
 
 # --------------------------------------------------------------
 # ECO targets

@@ -61,9 +61,14 @@ foreach inst [$block getInsts] {
 
 source $reports/patch.tcl
 
+# A replaced register keeps its name, so a new cell is one with a new
+# name or a new master.
 set new_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend new_insts $inst }
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend new_insts $inst
+  }
 }
 
 # --------------------------------------------------------------
@@ -71,8 +76,8 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------
 
 # Every start cell is locked, so only the new ones move. A site of
-# padding on each side keeps them from abutting a start cell, whose
-# pin access the router would then have to find again.
+# padding on each side keeps them from abutting a start cell, so that
+# no start cell's pin access changes.
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] >= 0} continue
@@ -90,7 +95,7 @@ check_placement -verbose
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
+  if {![dict exists $before $name] || [lsearch -exact $new_insts $inst] >= 0} continue
   if {[lindex [dict get $before $name] 1] ne [$inst getLocation]} { incr moved }
 }
 puts "Start cells moved in legalization: $moved"
@@ -99,32 +104,16 @@ puts "Start cells moved in legalization: $moved"
 # Incremental route
 # --------------------------------------------------------------
 
-# The nets of the new cells are routed afresh, and so are those of
-# the start cells beside them in their rows and the rows above and
-# below, since the router takes access points next to a new cell.
+# Only the nets of the new cells are routed afresh. Release 1.0's ECO
+# round stopped on untouched nets far from its new cells (run eco1-1),
+# so routing the neighbours' nets afresh as well buys nothing and adds
+# to what the router rips up.
 set reroute [dict create]
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set reroute [$net getName] $net
-  }
-}
-set patch_nets [dict size $reroute]
-set reach [expr {$dbu / 2}]
-set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] getType] eq "CORE_SPACER"} continue
-    set other_box [$other getBBox]
-    if {[$other_box yMin] < [$box yMin] - $row_pitch || [$other_box yMin] > [$box yMin] + $row_pitch} continue
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set reroute [$net getName] $net
-    }
   }
 }
 set destroyed 0
@@ -135,7 +124,7 @@ dict for {name net} $reroute {
     incr destroyed
   }
 }
-puts "Nets routed afresh: [dict size $reroute] ($patch_nets of the patch), $destroyed with wires destroyed"
+puts "Nets routed afresh: [dict size $reroute], $destroyed with wires destroyed"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 global_connect
@@ -195,7 +184,7 @@ set summary [list \
   "Fill cells removed in the patch window: $fill_removed" \
   "Cells added: [llength $new_insts]" \
   "Start cells moved in legalization: $moved" \
-  "Nets routed afresh: [dict size $reroute] ($patch_nets of the patch)" \
+  "Nets routed afresh: [dict size $reroute]" \
   "Router violations: $violations" \
   "Antenna violations: $antenna_count" \
   [format "Setup at SS worst %.1f ps, hold worst %.1f ps at SS and %.1f ps at FF" \
