@@ -286,7 +286,7 @@ test-early: ci-flow
 test-checks: ci-flow
 	$(MAKE) four-state four-state-fault reg-reset reg-reset-fault scan-shift scan-shift-fault check-floorplan-fault pin-compare pin-compare-fault
 	$(MAKE) OUTLINE=reduced check-floorplan-fault
-	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1-fault
+	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1 pin-compare-eco1-fault
 
 -include flow/stages.mk
 -include flow/views.mk

@@ -131,3 +131,67 @@ limit, with 0.35% cell-area growth from the scan netlist (route-1 gave 51.05%
 and 0.38%). R12: sign-off run signoff-4 gives 64.5 mW on the workload, 30.7 mW
 of it in the macros, and a static drop of 1.16%. S1 and S4: sign-off
 ``crossings`` passes on the final netlist of signoff-4.
+
+4. Findings of the ECO 1 review
+===============================
+
+ECO 1 (specification, section 10) changes the register port of the reduced
+outline after release 1.0. Its plan was reviewed against the requirements by
+working cases through it, first as a plan (E1 to E5), and then again, apart
+from their writing, with the patched RTL and the first version of the ECO
+script in hand (E6 to E9). The findings are listed below.
+
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+E1     The request hold register is a scan flop, and the only flop with a   high      an AO22 and an inverter on ``scan_en`` in front of the new   ``make scan-shift-eco1`` on the   covered
+       reset (DFFASRHQNx1) has no scan pins, so copying it from the                   flop take the previous flop of chain 15; ``reg_rst_n`` is    ECO netlist; sign-off
+       resynthesized cone breaks the ``reg_clk`` chain                                held high in shift                                           ``crossings`` and ``structure``
+E2     A host may hold a request raised in reset until ``reg_ack``, and a   high      the rule is that nothing is executed while the port is in    ``make reg-reset-eco1``, cases    covered
+       request cut off by the reset is taken again at release, so "never              reset, and a request still high when the reset ends is a     ``d1`` to ``d9`` and ``f1`` to
+       executed" could not hold                                                       new request                                                  ``f7``
+E3     The pin falls 100 ps before an edge at which the request is first    medium    the outcome of a request first sampled within 904.2 ps of    sign-off ``constrained`` and      covered
+       high, the clear lands after that edge, and the core's synchronizer             the fall is free; the pin's path through the clear is        ``slack``; ``make
+       can catch the short pulse                                                      bounded by the reset pins' 904.2 ps                          reg-reset-eco1`` on RTL and
+                                                                                                                                                   netlist
+E4     The start database is filled, so a round that locks every start      medium    fill is removed in a window around the old flop and placed   sign-off ``frozen`` and the ECO   covered
+       cell cannot place the new ones                                                 again after routing; it is excepted in ``[frozen]``          targets
+E5     The router reroutes neighbours of a changed net, so a target of the  low       the target counts the nets routed afresh by the stage and    ``nets_rerouted`` against its     covered
+       patched nets alone is missed                                                   those of the router's windows                                target
+E6     The first ECO script chose the net for the new flop's clear by       high      ``test_mode`` is a free input in the script's simulation,    ``make scan-shift-eco1`` (chain   covered
+       simulation with ``test_mode`` held at 0, and took the NOR2 that                and every constant pin gets a tie of its own beside the      15); the patch report names
+       gives ``stage2_n & !test_mode``: in shift the flop is held clear               flop                                                         ``reg_rst_sync_n``
+       and chain 15 fails (34 of 64 bits); it also tied the set pin to a
+       constant net of the core reset logic
+E7     The scan shift simulation could not run on the ECO netlist: the new  medium    the stage writes its chain list with the new name; the       ``make scan-shift-eco1`` and      covered
+       flop has no SI pin, the chain list names the old cell, and the                 simulation follows the chain through the AO22 when its A1    ``scan-shift-eco1-fault``
+       routed netlist holds ICGx5 clock gates without a model                         is on ``scan_en``; an ICGx5 model is in the patch
+E8     The recovery check at the clear covers its release only, so the      low       the bound is read through the flop's clear arc, which the    the ECO stage's                   covered
+       path from the falling pin to the clear ends at no check                        SDC turns on, up to the core synchronizer, under the 904.2   ``clear_paths.rpt``; sign-off
+                                                                                      ps bound of the reset pins                                   ``constrained`` and ``slack``
+E9     The interface description still allowed a request first sampled at   edium t   he description gives release 1.1's rule and says what `      `make reg-reset-eco1`` and its c  overed
+       m either edge after the fall to be executed                                    release 1.0 does                                             fault on release 1.0's RTL
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+
+E1, E6 and E7 rest on ``make scan-shift-eco1``, which shifts patterns through
+all 16 chains of the ECO netlist, chain 15 with its 81 flops through the new
+mux, and on two fault cases: chain 7 with a flop dropped, and the new flop's
+clear moved to the NOR2 of E6, in which chain 15 fails with 34 of 64 bits
+wrong. Each fails its own chain alone (run eco1-2). E2 and E9 rest on
+``make reg-reset-eco1`` on the patched RTL and the ECO netlist, and on its
+fault run on release 1.0's RTL, which fails the nine ``l`` cases of section 7
+of the verification plan and no other. E3 and E8 rest on sign-off's
+``constrained`` and ``slack`` on the ECO level and on the clear path of the
+ECO stage's own timing, in which the held request is clear 331.7 ps after the
+pin falls at SS, against the 904.2 ps bound (run eco1-2). E4 and E5 rest on
+sign-off's ``frozen`` and ``goals`` on the ECO level. Run eco1-1, which also
+routed the nets of the cells beside the new ones afresh, rerouted 64 nets
+against the target of 60. Run eco1-2, which routes only the patch's 9 nets
+afresh, rerouted 52, and passed both checks in sign-off run signoff-9.
+
+The bench of E2 and E9 works at the ports in zero-delay simulation, which
+leaves four things unshown (verification plan, section 7): the window
+itself, the difference between an asynchronous clear and one at the next
+edge, release 1.0's execution at the second edge, and a read in reset beyond
+``reg_ack``.
+

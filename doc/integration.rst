@@ -18,6 +18,12 @@ decoder tile and goes to tapeout. Both have the same ports, logic, macros,
 rows and supply pins, and differ in the east edge, the east pins and the
 grid's straps in the east strip.
 
+Release 1.1 is ECO 1 on the reduced outline, ``tfoe_reduced_eco1``, and is
+the one for tapeout. It changes the register port's reset (section 6) by four
+cells placed beside the old request flop, and keeps the reduced outline's
+outline, pins, placement and clock tree. The base outline stays at release
+1.0.
+
 The function, the port protocols and the registers are specified in the
 TFOE specification and in the TFOE ports and registers document. This note
 covers what the chip needs to place, connect, time and power the block.
@@ -179,9 +185,12 @@ core_rst_n    ``est_ready`` and ``rpt_valid`` fall with the pin, so no    every 
               applied. A register request is not acknowledged during      state becomes invalid
               the reset and is executed once afterwards, on the reset
               values. A set may start in the first cycle after release.
-reg_rst_n     ``reg_ack`` falls with the pin, and requests are ignored    the core keeps running; a write already taken by
-              during the reset. A request that is high when the reset     the core completes intact or does not happen
-              ends is taken as a new request.
+reg_rst_n     ``reg_ack`` falls with the pin. In release 1.1 no request   the core keeps running; a write already taken by
+              first sampled more than 904.2 ps after the fall is          the core completes intact or does not happen
+              executed; in release 1.0 one first sampled at either of
+              the two ``reg_clk`` edges after the fall can be. A
+              request that is high when the reset ends is taken as a
+              new request.
 ============  ==========================================================  ==================================================
 
 The internal reset of each domain is asserted with the pin and released on
@@ -225,10 +234,12 @@ from M8.
 ---------
 
 ``make views`` builds the views of the base outline in ``build/tfoe/views/``,
-and ``make OUTLINE=reduced views`` those of the reduced outline in
-``build/tfoe_reduced/views/``, from each outline's final database. Files are
-named after the outline (``tfoe`` or ``tfoe_reduced``), and the cell is
-``tfoe`` in both. They are listed below for the base outline.
+``make OUTLINE=reduced views`` those of the reduced outline in
+``build/tfoe_reduced/views/``, and ``make OUTLINE=reduced ECO=eco1 views``
+those of ECO 1 in ``build/tfoe_reduced_eco1/views/``, each from its final
+database. Files are named after the level (``tfoe``, ``tfoe_reduced`` or
+``tfoe_reduced_eco1``), and the cell is ``tfoe`` in all three. They are
+listed below for the base outline.
 
 =====================  ========================================================================
 File                   Content
@@ -260,7 +271,9 @@ by the timer from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on
 the final netlist, with the mean clock arrivals resolved to a reference
 register pin, so they need none of the project's Tcl.
 
-The abstracts and pin lists of both outlines are committed under ``views/``.
+The abstracts and pin lists of both outlines and of ECO 1 are committed
+under ``views/``. ECO 1's pin list equals the reduced outline's
+(``make pin-compare-eco1``).
 Sign-off checks that each equals the one built from the final database.
 Netlists, parasitics, layouts and timing models are not committed.
 
@@ -277,6 +290,8 @@ Command                         Result
 ``make pin-compare``            the committed pin lists of both outlines compared (section 3)
 ``make pin-compare-fault``      the comparison run on a list with two east pins swapped, which
                                 must fail on the east order
+``make pin-compare-eco1``       ECO 1's committed pin list against the reduced outline's, which
+                                must be equal in every pin
 ``make model-compare``          the SS model against flat timing of the final database
 ==============================  ==============================================================
 

@@ -369,7 +369,8 @@ In ``test_mode`` the pin bypasses the synchronizer. The synchronizer's output
 drives only the port gates and a ``tfoe_sync_2ff``, whose output is the
 synchronous reset of all other logic of that domain. Both assertion and release
 of the internal reset are therefore synchronous, and no asynchronous edge
-reaches a running flop as data.
+reaches a running flop as data. Release 1.1 adds one more asynchronous clear,
+that of the register port's request hold register (section 10).
 
 A core reset alone has the following effect:
 
@@ -588,3 +589,43 @@ acc_wdata         port    32    write data
 acc_rdata         regs    32    read data of acc_addr
 irq_level         regs    1     OR of IRQ_STATUS and IRQ_ENABLE, to be synchronized
 ================  ======  ====  ========================================================
+
+10. Release 1.1: ECO 1
+======================
+
+Release 1.1 changes the register port of the reduced outline, which goes to
+tapeout, as a functional ECO on its routed database. The base outline and the
+release 1.0 sources stay as they are, so that ``make`` rebuilds both outlines
+of release 1.0, and the change is the patch ``eco/tfoe_eco1.patch``, which
+make applies to a copy of the RTL and bench.
+
+In release 1.0 the register-port reset reaches the request hold register two
+``reg_clk`` edges after the pin, through the synchronous internal reset, so a
+request first sampled at one of those two edges can still be executed. In
+release 1.1 the hold register ``held_request`` has an asynchronous clear,
+driven by the reset synchronizer's output ``reg_rst_sync_n``, which falls with
+the pin. The synchronous reset still holds it clear for the two edges after
+the synchronizer releases, so a request that is high when the reset ends is
+taken as a new one, as before. The write flag, address and data keep their
+load enable and have no reset. Every other register is unchanged.
+
+The clear is asserted asynchronously and released on ``reg_clk``, so its
+release is timed as recovery and removal. Its assertion is bounded with the
+reset pins' ``set_max_delay`` of one core period (904.2 ps), through the
+flop's clear arc, up to the core synchronizer and the field registers. A
+request first sampled at an edge more than 904.2 ps after the pin falls is
+therefore never executed, and the outcome of one within that window is free.
+At SS the held request is clear 331.7 ps after the pin falls (run eco1-2).
+
+The only flop of the library with a reset, DFFASRHQNx1, has no scan pins. A
+mux on ``scan_en`` in front of it, built from an AO22 and an inverter since
+the library has no mux cell, takes the previous flop of the ``reg_clk`` chain,
+so the chain keeps its length and order. In ``test_mode`` the pin drives the
+clear directly, so ``reg_rst_n`` must be held high during shift, as the
+shift constraints and the tester's sequence do. The set pin is tied high.
+
+The ECO stage (``flow/scripts/eco1.tcl``) removes the fill in a window around
+the old flop, places the new flop, mux and tie there with every other cell
+locked, routes the changed nets incrementally, and fills the window again.
+The changed cells are found by ``flow/scripts/eco_patch.py``, which compares
+the reduced outline's final netlist with the synthesis of the patched RTL.

@@ -228,3 +228,48 @@ survived earlier drafts of the ``backpressure`` run. The run now holds the
 sink until two more sets have closed, on the ``points`` case, and starts
 counting stalls only once the outputs are live after reset, so the FIFO
 fills whatever the initial values; both are caught.
+
+7. Register-port reset of release 1.1
+=====================================
+
+ECO 1 (release 1.1) closes the window of section 5 in which a request first
+sampled at one of the two ``reg_clk`` edges after ``reg_rst_n`` falls can
+still be executed. Its bench is the patched copy of ``tb/reg_reset_tb.sv`` in
+``eco/tfoe_eco1.patch``, run by ``make reg-reset-eco1``. It drops the pin at
+the five phases of section 5 and at 3.10 and 3.30 ns, and stretches one low
+phase of ``reg_clk`` by a different amount in each case, since the two clocks
+are in a fixed ratio of 4.5 and would otherwise meet at two phases only. The
+bench times when each request is first sampled. A request sampled before the
+fall or within 904.2 ps after it may be executed once, intact, or not at all.
+A later one must leave CTRL, IRQ_ENABLE and IRQ_STATUS unchanged, with
+``reg_irq`` to match. The 69 cases are named by their group.
+
+======  ================================================================
+Group   Cases
+======  ================================================================
+a       power-on, and the reset while ``reg_ack`` is high (as section 5)
+l       a request first sampled at the first or second edge after the
+        fall, writes to CTRL and IRQ_ENABLE, a write-1-to-clear of
+        IRQ_STATUS, reads, and a withdrawn request followed by an access
+b       requests first sampled at edges 3, 4 and 7, or registered before
+        the fall
+d       a request held through the release, executed once and acknowledged
+f       an access in the first cycle after the pin rises
+======  ================================================================
+
+The bench passes on the patched RTL (``make reg-reset-eco1``) and on the
+netlist of the ECO (``make reg-reset-eco1-netlist``). Run on release 1.0's
+RTL, it fails the nine ``l`` cases in which release 1.0 executes a write first
+sampled at the first edge after the window (``l1``, ``l3``, ``l5``, ``l7``,
+``l12``, ``l13``, ``l15``, ``l17`` and ``l24``) and no other
+(``make reg-reset-eco1-fault``).
+
+The bench cannot show four things. In zero-delay simulation the clear acts at
+once, so a request inside the window is never executed and the window itself
+rests on the timing of the pin's path (``signoff`` ``constrained`` and
+``slack``). A clear at the next ``reg_clk`` edge, rather than an asynchronous
+one, passes as well, since the bench sees only the ports. Release 1.0's
+second-edge execution needs the two core-side synchronizers to differ by a
+cycle, so those ``l`` cases pass on release 1.0 too. No register has a read
+side effect, so a read in reset is checked only through ``reg_ack``, and
+COMMAND is not written, since its effect shows only after a full set.

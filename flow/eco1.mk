@@ -11,7 +11,7 @@ ECO1_SYNTH  := $(ECO1_BUILD)/synth
 ECO1_START  := build/tfoe_reduced/final
 
 .PHONY: eco1-source eco1-synth eco1-early reg-reset-eco1 reg-reset-eco1-fault reg-reset-eco1-netlist \
-        four-state-eco1 scan-shift-eco1 scan-shift-eco1-fault eco1-checks
+        four-state-eco1 scan-shift-eco1 scan-shift-eco1-fault scan-shift-eco1-clear-fault eco1-checks
 
 # --------------------------------------------------------------
 # Patched sources
@@ -135,10 +135,25 @@ scan-shift-eco1-fault: eco1-source
 	grep -q "^chain  7 .* FAIL" build/checks/scan_eco1/fault/check.log
 	test $$(grep -c " PASS$$" build/checks/scan_eco1/fault/check.log) -eq 15
 
+# The clear of the new flop on the NOR2 of the reset synchronizer, which
+# gives stage2_n and not test_mode, holds it clear in shift: chain 15
+# must fail alone (review finding E6).
+ECO1_CLEAR_FAULT := build/checks/scan_eco1_clear
+
+scan-shift-eco1-clear-fault: eco1-source
+	mkdir -p $(ECO1_CLEAR_FAULT)
+	perl -0pe 's/(\\u_reg_port\/held_request\$$_SDFF_PP0_\s+\([^;]*?\.RESETN\()reg_rst_sync_n\)/$${1}\\u_reg_rst_sync\/_2_ )/' \
+	  $(ECO1_BUILD)/final/final.v > $(ECO1_CLEAR_FAULT)/tfoe_fault.v
+	! cmp -s $(ECO1_BUILD)/final/final.v $(ECO1_CLEAR_FAULT)/tfoe_fault.v
+	! python3 scripts/scan_shift.py --netlist $(ECO1_CLEAR_FAULT)/tfoe_fault.v --chains $(BASE)/scan/tfoe_chains.txt \
+	  --models $(ECO1_SOURCE)/tb/models/ICGx5_ASAP7_75t_L.sv --work $(ECO1_CLEAR_FAULT) | tee $(ECO1_CLEAR_FAULT)/check.log
+	grep -q "^chain 15 .* FAIL" $(ECO1_CLEAR_FAULT)/check.log
+	test $$(grep -c " PASS$$" $(ECO1_CLEAR_FAULT)/check.log) -eq 15
+
 eco1-checks:
 	status=0; \
 	for check in reg-reset-eco1 reg-reset-eco1-fault reg-reset-eco1-netlist four-state-eco1 \
-	             scan-shift-eco1 scan-shift-eco1-fault; do \
+	             scan-shift-eco1 scan-shift-eco1-fault scan-shift-eco1-clear-fault; do \
 	  $(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 $$check || status=1; \
 	done; \
 	exit $$status

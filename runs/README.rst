@@ -48,15 +48,22 @@ reduced-1    reduced outline     ECO              +20.7      0         +9.5     
 signoff-6    reduced outline     sign-off         +20.2      0         +9.0       0         0      10,666
 release-1.0  base outline        sign-off         +40.6      0         +9.9       0         0      10,649
 release-1.0  reduced outline     sign-off         +20.2      0         +9.0       0         0      10,666
+eco1-1       ECO 1               ECO              +20.5      0         +9.5       -         0      10,666
+signoff-7    ECO 1               sign-off fail    +20.0      0         +9.1       -         0      10,666
+eco1-2       ECO 1               ECO              +20.5      0         +9.5       -         0      10,666
+signoff-8    ECO 1               sign-off fail    +19.9      0         +9.1       -         0      10,666
+signoff-9    ECO 1               sign-off         +19.9      0         +9.1       -         0      10,666
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
 floorplan-0.rst, synth-1.rst, synth-2.rst, place-2.rst, place-3.rst,
 place-4.rst, the clock tree, route and ECO runs, signoff-1.rst,
 signoff-2.rst, clean-1.rst, base-1.rst, signoff-5.rst, reduced-1.rst and
-signoff-6.rst, and release-1.0.rst. Runs
+signoff-6.rst, release-1.0.rst, eco1-1.rst (with signoff-7) and eco1-2.rst
+(with signoff-8 and signoff-9). The memory plan of ``make signoff`` is in
+memory.rst. Runs
 base-1 and signoff-5 rebuilt and signed off the base outline with the reg_ack
-bound; reduced-1 and signoff-6 built and signed off the reduced outline. Release 1.0 (tag ``v1.0``) is
+bound; reduced-1 and signoff-6 built and signed off the reduced outline. Release 1.0 (commit 830581c) is
 ``make signoff`` of both outlines from a clean checkout at one commit, and
 both configurations passed ``signoff run --release``. Run clean-1 is ``make signoff`` from a clean
 checkout of the base outline. Its own sign-off run failed only on pending rows that nothing failed
@@ -82,12 +89,13 @@ Command                            Result
 ``make ci-flow``                   flow to global placement and the check on it
 ``make early``                     sign-off's early run on the placed database
 ``make density-map``               placement density in 10 um bins and in the north band
-``make signoff``                   every stage, sign-off and the project's own checks
+``make signoff``                   every stage of both outlines and ECO 1, sign-off and the project's own checks
 =================================  ==================================================
 
 The placed layout of place-4 is in ``place.png`` and the routed layout of
-clean-1 in ``route.png``, and that of the reduced outline (reduced-1, rebuilt
-unchanged from release 1.0) in ``tfoe_reduced.png``.
+clean-1 in ``route.png``, that of the reduced outline (reduced-1, rebuilt
+unchanged from release 1.0) in ``tfoe_reduced.png``, and that of ECO 1 (run
+eco1-2) in ``tfoe_reduced_eco1.png``.
 
 Run signoff-4 judged clean-1's build with ``--record``, which renewed
 ``signoff.csv``, and passed every check:

@@ -9,7 +9,7 @@ Release 1.0: both outlines
 1. Run
 ======
 
-Release 1.0 is commit 830581c, tagged ``v1.0``. The repository was cloned
+Release 1.0 is commit 830581c. The repository was cloned
 into an empty folder, ``build/`` was linked to an empty folder under
 ``/var/cache``, and one command built both outlines:
 

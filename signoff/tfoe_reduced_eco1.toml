@@ -30,28 +30,32 @@ reason = "ECO 1 replaces u_reg_port.held_request by a flop with an asynchronous 
 # ECO targets
 # --------------------------------------------------------------
 
-# Set from the patch before the first run: the flop, the AO22 and the
-# inverter of its scan mux and the tie are added, the old scan flop is
-# removed, and no start cell moves.
+# Set from the patch: the replaced register keeps its name, so it counts
+# as one cell resized and moved (legalized beside its old place), and its
+# scan mux (an AO22 and an inverter) and tie as three cells added. No
+# other start cell moves, and none is removed. Run eco1-1, whose new flop
+# had the patched netlist's name, counted the same four cells as four
+# added and one removed.
 [[goal]]
 figure = "cells_added"
-max    = 4
+max    = 3
 
 [[goal]]
 figure = "cells_removed"
-max    = 1
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 1
 
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 1
 
-# The stage routes afresh the 9 nets of the patch and the 15 nets of
-# the cells beside the new ones, 24 in all. The detailed router also
-# rips up nets whose wires cross its windows around them.
+# Set before run eco1-1 from the 24 nets that its stage routed afresh
+# (the 9 nets of the patch and the 15 of the cells beside the new
+# ones), with room for the nets that the detailed router rips up near
+# them. Since run eco1-2 the stage routes the patch's 9 nets only.
 [[goal]]
 figure = "nets_rerouted"
 max    = 60

@@ -21,40 +21,60 @@ are in [doc/interface.rst](doc/interface.rst), the test plan is in
 The block is delivered in two outlines from one scan netlist: the base
 outline `tfoe` (W by W, W = 207.36 um) for the chip floorplan review, and the
 reduced outline `tfoe_reduced`, whose east edge moves in by 4% of W to
-199.065 um, for tapeout. The table gives each target of the specification
-against the measurement of release 1.0, a clean-checkout `make signoff` of
-both outlines at commit 830581c (tag `v1.0`), recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst). Sign-off figures are the
-sign-off command's, and the others come from the project's own checks in the
-same run. Every figure equals that of the earlier runs signoff-5 (base) and
-signoff-6 (reduced).
+199.065 um, for tapeout. Both are release 1.0. Release 1.1 is ECO 1 on the
+reduced outline, `tfoe_reduced_eco1`, which goes to tapeout in its place: it
+clears the register port's held request with the reset pin, so that no
+request sampled after `reg_rst_n` falls is executed (doc/interface.rst,
+section 1.3). The base outline stays at release 1.0.
 
-| Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` |
-|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) | +20.2 ps (TT +133.5, FF +194.9) |
-| Hold at SS, TT and FF, both modes | not negative | +18.6, +13.9, +9.9 ps | +22.5, +16.0, +9.0 ps |
-| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (bench `workload`) | 45,359 |
-| Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | same netlist |
-| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 | same netlist |
-| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% | 53.33% |
-| Cell area growth from the scan netlist | at most 15% | 0.35% | 0.51% |
-| SLVT share of cells | at most 32% | 11.47% | 11.43% |
-| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north | +3.3 to +43.8 ps west, +15.8 to +24.6 ps north |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
-| Slew at every pin | at most 320 ps | no pin over the limit | no pin over the limit |
-| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW |
-| Pins kept (north, west, south, notch; east order) | unchanged | reference | ports, logic and pins kept (`frozen`); 144 pins unchanged, 78 east pins on the new edge in the same order (`make pin-compare` on the two built lists) |
-| Line and branch coverage | at least 90% | 99.5% and 98.1% | same RTL and bench |
-| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | 97% and 90% |
+The table gives each target of the specification against the measurement of
+release 1.0, a clean-checkout `make signoff` of both outlines at commit
+830581c ([runs/release-1.0.rst](runs/release-1.0.rst)), and of run eco1-2
+with its sign-off run signoff-9 for ECO 1 ([runs/eco1-2.rst](runs/eco1-2.rst)),
+which started from release 1.0's reduced database at commit 0e4836f. Sign-off figures are the sign-off command's, and the
+others come from the project's own checks in the same run.
+
+| Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` |
+| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2 |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) | +20.2 ps (TT +133.5, FF +194.9) | +19.9 ps (TT +135.4, FF +194.6) |
+| Hold at SS, TT and FF, both modes | not negative | +18.6, +13.9, +9.9 ps | +22.5, +16.0, +9.0 ps | +22.5, +16.4, +9.1 ps |
+| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (bench `workload`) | 45,359 | 45,359 |
+| Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | same netlist | 1,646 |
+| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 | same netlist | 81,754 synthesized from the patched RTL |
+| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% | 53.33% | 53.33% |
+| Cell area growth from the scan netlist | at most 15% | 0.35% | 0.51% | 0.51% |
+| SLVT share of cells | at most 32% | 11.47% | 11.43% | 11.43% |
+| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north | +3.3 to +43.8 ps west, +15.8 to +24.6 ps north | +3.2 to +43.7 ps west, +15.9 to +24.2 ps north |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Slew at every pin | at most 320 ps | no pin over the limit | no pin over the limit | no pin over the limit |
+| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW |
+| Pins kept (north, west, south, notch; east order) | unchanged | reference | ports, logic and pins kept (`frozen`); 144 pins unchanged, 78 east pins on the new edge in the same order (`make pin-compare` on the two built lists) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) |
+| Line and branch coverage | at least 90% | 99.5% and 98.1% | same RTL and bench | 99.5% and 98.1% on the patched RTL |
+| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | 97% and 90% | 97% and 90% on the patched RTL |
+
+ECO 1 has targets of its own, set from the patch, which the sign-off command
+measures against the reduced outline's final database. The cell targets were
+restated for run eco1-2, whose new flop keeps the old register's name, as
+[runs/eco1-2.rst](runs/eco1-2.rst) explains; the nets target is the one set
+before run eco1-1.
+
+| ECO 1 target | Limit | Run eco1-2 |
+|---|---|---|
+| Cells added (AO22 and inverter of the scan mux, tie) | at most 3 | 3 |
+| Cells removed | none | 0 |
+| Cells resized and moved (the replaced register, under its name) | at most 1 each | 1 and 1 |
+| Nets rerouted | at most 60 | 52 |
+| Routed clean at the first attempt, without a list of pins | yes | yes |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
 DRC entry is the sign-off command's run of the platform's KLayout deck, which
 on an ASAP7 die checks a fifth of its 10 um windows (89 of 441 on the base
-die, 84 of 420 on the reduced one). Both outlines are signed off by release
-1.0. The reduced outline's `frozen` check holds its ports, logic and pins to
-the base outline's final database of the same run.
+die, 84 of 420 on the reduced one). The reduced outline's `frozen` check holds
+its ports, logic and pins to the base outline's final database of the same
+run, and ECO 1's holds its ports, pins, outline, placement, clock tree and
+logic to the reduced outline's, except for the replaced register.
 
 ## RTL freeze
 
@@ -80,61 +100,89 @@ make test
 ```
 
 It runs the model tests, `signoff run signoff/tfoe.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement of
-both outlines with the floorplan and scan plan check, `signoff run --early`
-on the base outline's placed database, the floorplan check's fault case on
-both outlines, the pin comparison of the committed pin lists with its fault
-case, and the scan-shift, four-state and register-port reset simulations with
-their fault cases.
-CI runs it through `.ci/run`.
+lock,design,bench,coverage,mutants`, the same run with `--only
+lock,design,bench` on ECO 1's patched RTL, the flow through global placement
+of both outlines with the floorplan and scan plan check, `signoff run
+--early` on every level (both outlines at global placement, ECO 1 on its
+patched synthesis), the floorplan check's fault case on both outlines, the
+pin comparisons with their fault cases, and the scan-shift, four-state and
+register-port reset simulations with their fault cases, the last on release
+1.0's RTL and on ECO 1's. CI runs it through `.ci/run`; it took 20 minutes
+on the machine below.
 
 ## Flow
 
 Every target builds the base outline, or the reduced one with
-`OUTLINE=reduced`, which starts from the base outline's scan netlist.
+`OUTLINE=reduced`, which starts from the base outline's scan netlist. ECO 1
+is `OUTLINE=reduced ECO=eco1`: it applies `eco/tfoe_eco1.patch` to a copy of
+`rtl/` and `tb/`, synthesizes the copy, and edits the reduced outline's final
+database (`flow/eco1.mk`).
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, scan insertion, floorplan and placement |
 | `make finish` | clock tree, routing, ECO, fill and GDS |
+| `make OUTLINE=reduced ECO=eco1 finish` | ECO 1: patched synthesis, patch, ECO stage, fill and GDS |
 | `make views` | hand-off views: GDS, LEF, pin list, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | both outlines: every stage, the views, the sign-off command and the project's own checks |
+| `make signoff` | both outlines and ECO 1: every stage, the views, the sign-off command and the project's own checks |
 | `make early` | sign-off's early run on the placed database |
 | `make check-floorplan` | placed database held to the floorplan and scan plan |
-| `make pin-compare` | the two outlines' pin lists compared |
-| `make model-compare` | the SS timing model against flat timing on port paths |
+| `make pin-compare`, `make pin-compare-eco1` | the two outlines' pin lists compared; ECO 1's against the reduced outline's |
+| `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
+| `make model-compare` | the SS model against flat timing on port paths |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
 `build/` should be a link to a folder outside the checkout, for example
 under `/var/cache`, so that every run starts from committed files. A stage is
 rebuilt when the database before it is newer or when the content of its
-scripts or constraints changes, so touching a file rebuilds nothing. Each
-detailed route and ECO round needs about 29 GB of memory, so `make signoff`
-builds the two outlines side by side with those stages taking turns on a
-lock (`build/.route.lock`). At 8 threads a stage it took 4 hours 8 minutes from a clean
-checkout on a 15-core, 48 GB machine (release 1.0).
+scripts or constraints changes, so touching a file rebuilds nothing.
+
+`make signoff` needs a machine of 15 cores and 47 GB. Each stage claims its
+measured peak memory from a pool of 40 GB (`MEMORY_BUDGET_GB`) and waits
+until the pool has room: 30 GB for a detailed route or ECO round (peak 29.4
+GB), 22 GB for a sign-off run at 6 jobs (peak 21.4 GB) and 8 GB for any other
+stage (peak 2.2 GB). A route or ECO round therefore never runs beside another
+one or beside a sign-off run, and at most 16 threads run at once
+([runs/memory.rst](runs/memory.rst)). From the measured stage times, the
+three levels take about 6 hours from a clean checkout, by the estimate of
+[runs/memory.rst](runs/memory.rst), section 5.
 
 ## Releases
 
 | Release | Commit | Date | Result |
 |---|---|---|---|
-| 1.0 | 830581c (tag `v1.0`) | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
+| 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
+| 1.1 | not released | - | ECO 1 on the reduced outline. Its level passes `signoff run --release` (run signoff-9, [runs/eco1-2.rst](runs/eco1-2.rst)) on a build that starts from release 1.0's clean-checkout database; no clean-checkout `make signoff` of the three levels has run to its end yet |
 
 ## Open items
 
-`signoff/pending` holds no row. The reduced outline's ECO round stops on
-DRT-1231 unless it is told the two pins of run reduced-1
-(`flow/eco_reroute_pins.reduced`); a change that moves the reduced outline's
-cells may need another list. The base outline's grid runs an M5 strap pair and
-the ends of the M6 straps into the east strip (finding L6 in
-[doc/design_review.rst](doc/design_review.rst)). A register request first sampled at
-one of the two `reg_clk` edges after `reg_rst_n` falls can still be executed
-once, without `reg_ack` (finding L7); the interface description says so, and
-`make reg-reset`, added to CI after release 1.0, holds the port to it. In the
-reduced outline the furthest west port register sits +43.8 ps from the mean
-clock arrival, 1.2 ps inside the 45 ps limit. The Liberty models leave out the
-block's timing derates, as `make model-compare` shows in its derated column,
-and the SRAMs' figures are estimates (section 9 of
+`signoff/pending` holds no row. Release 1.1 is not recorded, because no
+clean-checkout `make signoff` of all three levels has run to its end: with
+route, ECO and sign-off runs kept apart in memory it takes about 6 hours
+([runs/memory.rst](runs/memory.rst)), and the one started stopped after 33
+minutes to free memory for ECO 1's sign-off. ECO 1 is signed off on a build
+whose start is the reduced database of release 1.0's clean-checkout build at
+830581c, whose sources are unchanged since.
+
+Release 1.0's reduced ECO round needs the two pins of run reduced-1
+(`flow/eco_reroute_pins.reduced`) to pass DRT-1231. The stopped pins were far
+from the round's new cells, on nets that it did not touch, and had access
+points, so the cause was not found ([runs/eco1-1.rst](runs/eco1-1.rst)). ECO
+1's own stage routed clean at its first attempt without a list. The base
+outline's grid runs an M5 strap pair and the ends of the M6 straps into the
+east strip (finding L6 in [doc/design_review.rst](doc/design_review.rst)). In
+the reduced outline and in ECO 1 the furthest west port register sits +43.8
+and +43.7 ps from the mean clock arrival, just inside the 45 ps limit.
+
+The register-port reset bench of ECO 1 works in zero-delay simulation, so the
+904.2 ps window rests on the sign-off timing of the clear path, and the
+bench cannot tell an asynchronous clear from one at the next edge (section 7
+of [doc/verification.rst](doc/verification.rst)). When the clear lands, the
+held fields' load enable changes without a `reg_clk` edge; its paths are
+bounded by the reset pins' 904.2 ps, and the fields reload only what the host
+must hold, but no test shows the absence of a glitch there. The Liberty
+models leave out the block's timing derates, as `make model-compare` shows in
+its derated column, and the SRAMs' figures are estimates (section 9 of
 [doc/integration.rst](doc/integration.rst)). The sign-off tool needs one list
 of open items, so there is no `tb/pending`.
