@@ -80,7 +80,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 .PHONY: synth scan floorplan global-place place ci-flow early \
         check-floorplan check-floorplan-fault density-map test test-function test-early \
-        test-checks test-eco1 scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
+        test-checks test-eco1 ci-flow-base ci-flow-reduced early-base early-reduced early-eco1 scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
         pin-compare pin-compare-fault pin-compare-eco1 pin-compare-eco1-fault
 
 # --------------------------------------------------------------
@@ -259,13 +259,20 @@ pin-compare-eco1-fault:
 
 # The function checks, ECO 1's function checks on the patched RTL and
 # the flow run side by side: 6 threads for the simulations of the
-# release 1.0 RTL, 4 for the patched RTL, 8 for the flow.
+# release 1.0 RTL, 4 for the patched RTL, 8 for each outline's flow,
+# which run side by side too. The early checks then run beside the
+# own checks.
 test:
 	$(MAKE) -j3 test-function ci-flows test-eco1
-	$(MAKE) test-early test-checks
+	$(MAKE) -j4 test-early test-checks
 
-ci-flows:
+ci-flows: scan
+	$(MAKE) -j2 ci-flow-base ci-flow-reduced
+
+ci-flow-base:
 	$(MAKE) OUTLINE=base ci-flow
+
+ci-flow-reduced:
 	$(MAKE) OUTLINE=reduced ci-flow
 
 test-function:
@@ -278,9 +285,15 @@ test-eco1: eco1-source
 
 # Every level's constraints at its earliest database: the two outlines
 # at global placement, ECO 1 on its patched synthesis.
-test-early: ci-flow
+test-early: early-base early-reduced early-eco1
+
+early-base:
 	signoff run signoff/tfoe.toml --early build/tfoe/place/tfoe_global.odb --out build/signoff/ci-early
+
+early-reduced:
 	signoff run signoff/tfoe_reduced.toml --early build/tfoe_reduced/place/tfoe_global.odb --out build/signoff/ci-early-reduced
+
+early-eco1:
 	signoff run signoff/tfoe_reduced_eco1.toml --early $(ECO1_SYNTH)/1_synth.v --out build/signoff/ci-early-eco1
 
 test-checks: ci-flow

@@ -109,7 +109,8 @@ L7     A request first sampled at one of the two ``reg_clk`` edges          low 
 L1 passes ``constrained`` and ``slack`` on both outlines (runs signoff-5 and
 signoff-6). L4 rests on release 1.0, whose clean-checkout build ran from
 start to end at commit 830581c (``runs/release-1.0.rst``). L6 is open, as its row
-says. L7 rests on ``tb/reg_reset_tb.sv`` (verification plan, section 5).
+says. L7 rests on ``tb/reg_reset_tb.sv`` (verification plan, section 5), and
+is fixed in release 1.1 by ECO 1 on the reduced outline (section 4).
 
 R7 rests on the bench run ``reset_sweep``, which resets the core at each
 ``core_clk`` cycle of one register read and one register write, and the

@@ -90,8 +90,12 @@ causes were tested on release 1.0's databases and none holds:
   a preferred access point; the 1,744 pins without one are SRAM pins, which
   have planar access points only.
 
-So the stops come from the router's handling of routed nets that the round
-did not touch, and not from where the new cells land. The cause was not
+Run reduced-1 had also found that routing the nets of every cell within half
+a micron of a changed cell afresh did not prevent the stop at the same pin,
+and that each stop came 25 to 30 minutes into the attempt, during detailed
+routing rather than at pin access. So the stops come from the router's
+handling of routed nets that the round did not touch, and not from where the
+new cells land. The cause was not
 found. ECO 1's stage does not rely on an earlier run's pins: it keeps the
 new cells off their neighbours by the padding and makes one attempt, so that
 a stop fails the stage. In this run it also routed the neighbours' nets

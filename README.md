@@ -29,10 +29,11 @@ section 1.3). The base outline stays at release 1.0.
 
 The table gives each target of the specification against the measurement of
 release 1.0, a clean-checkout `make signoff` of both outlines at commit
-830581c ([runs/release-1.0.rst](runs/release-1.0.rst)), and of run eco1-2
-with its sign-off run signoff-9 for ECO 1 ([runs/eco1-2.rst](runs/eco1-2.rst)),
-which started from release 1.0's reduced database at commit 0e4836f. Sign-off figures are the sign-off command's, and the
-others come from the project's own checks in the same run.
+830581c ([runs/release-1.0.rst](runs/release-1.0.rst)), and for ECO 1 the
+measurement of run eco1-2 (commit 0e4836f), which started from release 1.0's
+reduced database, and of its sign-off run signoff-9 with the targets of commit
+a8cceba ([runs/eco1-2.rst](runs/eco1-2.rst)). Sign-off figures are the sign-off
+command's, and the others come from the project's own checks in the same run.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` |
 |---|---|---|---|---|
@@ -89,7 +90,7 @@ without fill.
 
 The project needs the installed tools of the machine: OpenROAD with
 OpenROAD-flow-scripts and the ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and the
+Verilator, Icarus Verilog, KLayout, GNU patch, Python 3 with NumPy and pytest, and the
 `signoff` command, which is the project's sign-off. Only a `signoff` verdict
 of SIGNOFF PASS counts as signed off.
 
@@ -160,12 +161,15 @@ three levels take about 6 hours from a clean checkout, by the estimate of
 `signoff/pending` holds no row. Release 1.1 is not recorded, because no
 clean-checkout `make signoff` of all three levels has run to its end: with
 route, ECO and sign-off runs kept apart in memory it takes about 6 hours
-([runs/memory.rst](runs/memory.rst)), and the one started stopped after 33
-minutes to free memory for ECO 1's sign-off. ECO 1 is signed off on a build
-whose start is the reduced database of release 1.0's clean-checkout build at
-830581c, whose sources are unchanged since.
+([runs/memory.rst](runs/memory.rst)), and the one started was stopped after 33
+minutes to leave the memory to ECO 1's sign-off. ECO 1 is signed off on a
+build whose start is the reduced database of release 1.0's clean-checkout
+build at 830581c, whose RTL, constraints and stage scripts are unchanged
+since; only the make rules around them now claim memory.
 
-Release 1.0's reduced ECO round needs the two pins of run reduced-1
+Finding L7, a register request executed after `reg_rst_n` falls, is closed
+on ECO 1; the two outlines of release 1.0 keep it, as the interface
+description says. Release 1.0's reduced ECO round needs the two pins of run reduced-1
 (`flow/eco_reroute_pins.reduced`) to pass DRT-1231. The stopped pins were far
 from the round's new cells, on nets that it did not touch, and had access
 points, so the cause was not found ([runs/eco1-1.rst](runs/eco1-1.rst)). ECO
