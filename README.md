@@ -108,8 +108,8 @@ of both outlines with the floorplan and scan plan check, `signoff run
 patched synthesis), the floorplan check's fault case on both outlines, the
 pin comparisons with their fault cases, and the scan-shift, four-state and
 register-port reset simulations with their fault cases, the last on release
-1.0's RTL and on ECO 1's. CI runs it through `.ci/run`; it took 20 minutes
-on the machine below.
+1.0's RTL and on ECO 1's. CI runs it through `.ci/run`, which took 18
+minutes from a clean clone of commit 5db14ad without HOME on the machine below.
 
 ## Flow
 
