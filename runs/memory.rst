@@ -79,9 +79,12 @@ base outline's route while the sign-off run held its 22 GB:
    memory gate: tfoe_reduced-tfoe_cts.odb    claimed   8.0 GB  peak   1.9 GB  beside  30.0 GB     3.1 min  exit 0
    memory gate: route-tfoe_reduced waits for 30 GB; held: signoff-tfoe_reduced_eco1 22 GB
 
-The run was stopped at 00:02 UTC, 33 minutes in, during the base outline's
-route, to give the pool back to ECO 1's sign-off. No clean-checkout run of
-the three levels has passed yet.
+The run was stopped at 00:02 UTC, 33 minutes in, while the routes waited,
+to give the pool back to ECO 1's sign-off. Every database that it had built
+(synthesis, scan, and the floorplan, placement and clock tree of both
+outlines) equals release 1.0's byte for byte, so the memory claims change
+nothing that the stages make. No clean-checkout run of the three levels has
+passed yet.
 
 5. Length
 =========
