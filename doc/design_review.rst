@@ -13,28 +13,28 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below gives the failing case,
 its severity, the fix that the specification now holds, and the test or run
 that covers it. A finding is marked covered only when that test or run exists
-and passes. Partly means that one of the named covers passes and another has
-not run yet, as noted below the table.
+and passes. A finding is open while its fix has not been made, as noted
+below its table.
 
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
 =====  ===================================================================  ========  ===========================================================  ================================  =================
-R1     Two- or three-point sets were framed as errors at occasion 1, so     high      POINTS field (2 to 4) taken at each set's first beat;         bench run ``points``              covered
+R1     Two- or three-point sets were framed as errors at occasion 1, so     high      POINTS field (2 to 4) taken at each set's first beat;        bench run ``points``              covered
        no report was sent                                                             framing, passes and reports follow it
-R2     The next set's ingest overwrote the occasion-0 exponents while       high      the combiner takes the twelve scales with the set record      bench run ``workload``            covered
+R2     The next set's ingest overwrote the occasion-0 exponents while       high      the combiner takes the twelve scales with the set record     bench run ``workload``            covered
        combining ran
 R3     One filter state per pair mixed carriers                             high      carrier in the sideband and report; state per carrier and    bench run ``carriers``            covered
                                                                                       pair
 R4     A peak at -8.25 steps fell outside a saturating field, and a         medium    frequency field and filter difference wrap modulo 1024       bench run ``carriers``            covered
        linear filter pulled wrapping values toward 0
-R5     (-32768, -32768) times its own conjugate wrapped                     low       the conjugate product saturates                               bench run ``edges``               covered
+R5     (-32768, -32768) times its own conjugate wrapped                     low       the conjugate product saturates                              bench run ``edges``               covered
 R6     An all-zero pair gave a 0/0 interpolation                            medium    a zero denominator gives no fraction, quality 0 and an       bench run ``edges``               covered
                                                                                       unchanged filter
 R7     A core reset next to a completed access left a short completion      high      the core half of the crossing is reset only by the           bench runs ``core_reset``,        covered
        pulse                                                                          register-port reset and executes nothing while the core is   ``reset_sweep``
                                                                                       in reset
 R8     A missing ``last`` dropped the next set too, and the discard rule    medium    resynchronize at point 0 and occasion 0 after a boundary;    bench runs ``framing``,           covered
-       at reset lost a set or raised a false error                                    ingest leaves reset as after a boundary                       ``core_reset``
+       at reset lost a set or raised a false error                                    ingest leaves reset as after a boundary                      ``core_reset``
 R9     A beat or report word could be handed over at the edge where the     high      ``est_ready`` and ``rpt_valid`` gated by the asynchronously  bench run ``core_reset``;         covered
        core reset is applied                                                          asserted reset, bounded by ``set_max_delay``                 sign-off ``constrained``
 R10    The east band overlapped the array and left the register port no     high      correlation row moved west; register port in its own pocket  floorplan check on both           covered
@@ -170,8 +170,8 @@ E7     The scan shift simulation could not run on the ECO netlist: the new  medi
 E8     The recovery check at the clear covers its release only, so the      low       the bound is read through the flop's clear arc, which the    the ECO stage's                   covered
        path from the falling pin to the clear ends at no check                        SDC turns on, up to the core synchronizer, under the 904.2   ``clear_paths.rpt``; sign-off
                                                                                       ps bound of the reset pins                                   ``constrained`` and ``slack``
-E9     The interface description still allowed a request first sampled at   edium t   he description gives release 1.1's rule and says what `      `make reg-reset-eco1`` and its c  overed
-       m either edge after the fall to be executed                                    release 1.0 does                                             fault on release 1.0's RTL
+E9     The interface description still allowed a request first sampled at   medium    the description gives release 1.1's rule and says what       ``make reg-reset-eco1`` and its   covered
+       either edge after the fall to be executed                                      release 1.0 does                                             fault on release 1.0's RTL
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
 E1, E6 and E7 rest on ``make scan-shift-eco1``, which shifts patterns through

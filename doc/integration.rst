@@ -153,8 +153,8 @@ est_valid, est_data, est_side          in    core_clk    360
 est_ready                              out   core_clk    360
 rpt_ready                              in    core_clk    450
 rpt_valid, rpt_data                    out   core_clk    450
-reg_req, reg_write, reg_addr,          in    reg_clk     1,830
-reg_wdata
+reg_req, reg_write                     in    reg_clk     1,830
+reg_addr, reg_wdata                    in    reg_clk     1,830
 reg_ack, reg_rdata, reg_irq            out   reg_clk     1,830
 scan_in[14:0], scan_out[14:0]          both  core_clk    450
 scan_in[15], scan_out[15]              both  reg_clk     450

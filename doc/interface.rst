@@ -162,13 +162,11 @@ is listed below.
 ==============================================  ================================================================
 Requests                                        Outcome
 ==============================================  ================================================================
-W1C of an IRQ_STATUS bit and a new event        the bit stays set
-  in the same cycle
+IRQ_STATUS W1C and new event in one cycle       the bit stays set
 CTRL write during a set                         the set keeps the values taken at its first beat; the write
                                                 applies from the next set's first beat
 CTRL write in the cycle of a set's first beat   the order is free: the set takes either value
-COMMAND.CLEAR and a filter update in the        the state is cleared; the update is lost
-  same cycle
+COMMAND.CLEAR and filter update in one cycle    the state is cleared; the update is lost
 COMMAND.CLEAR during a set                      states updated later in the set start afresh from their
                                                 measurement
 Register access during a core reset             not acknowledged until the core leaves reset; executed once
@@ -182,6 +180,5 @@ Register-port reset during an access            ``reg_ack`` falls with the pin; 
                                                 is executed again
 Core reset during an accepted beat or report    the transfer in the cycle where the pin falls does not complete;
                                                 the set in flight and the FIFO are dropped
-Read of SET_COUNT or DROP_COUNT while it        the old or the new value
-  changes
+SET_COUNT or DROP_COUNT read as it changes      the old or the new value
 ==============================================  ================================================================

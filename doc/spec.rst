@@ -277,13 +277,14 @@ The cycle budgets at 8 lanes and four points are tabulated below.
 Item                                      Cycles      Limit
 ========================================  ==========  ==============================
 Ingest of one occasion                    1,536
-Correlation of one occasion               36,864      3 x 768 x ceil(128/LANES)
+Correlation of one occasion               36,864
 Occasion with ingest and interlocks       38,450      46,000
 Combining, 384 pair-delays x 4 cycles     1,536
 Refinement, filter and report word        about 150
 Report latency                            38,600      36,864 + 6,500 = 43,364
 ========================================  ==========  ==============================
 
+The correlation of one occasion takes 3 x 768 x ceil(128/LANES) cycles.
 The occasion time is measured between the first accepted beats of consecutive
 occasions with the source always valid and the sink always ready. Report
 latency is measured from the last accepted beat of a set to its last report
@@ -422,7 +423,7 @@ corner. The notch is a hard placement blockage and a routing blockage on every
 layer, and the grid has no straps in it. The core area is the square less the
 notch, 0.895 W^2, and W is set so that the standard-cell area of the
 scan-inserted netlist plus the macro area is 50% of it. The macros are
-8 x 702 um^2 and 8 x 375 um^2, 8,617 um^2 together.
+8 x 702.24 um^2 and 8 x 375.06 um^2, 8,618.4 um^2 together.
 
 The first synthesis at ``LANES`` = 7 gives 10,612 um^2 of standard cells in
 the scan-inserted netlist. With 182.7 um^2 of taps and the macros, the 50%
@@ -560,6 +561,9 @@ filter_clear      in      1     pulse: every filter state becomes invalid
 9.4 Ingest side and registers
 -----------------------------
 
+The ingest side's ready and the register access ports of the core are listed
+below.
+
 ================  ======  ====  ========================================================
 Port              Dir     Bits  Function
 ================  ======  ====  ========================================================
@@ -587,7 +591,7 @@ acc_write         port    1     write
 acc_addr          port    8     address
 acc_wdata         port    32    write data
 acc_rdata         regs    32    read data of acc_addr
-irq_level         regs    1     OR of IRQ_STATUS and IRQ_ENABLE, to be synchronized
+irq_level         regs    1     any IRQ_STATUS bit whose IRQ_ENABLE bit is 1, to be synchronized
 ================  ======  ====  ========================================================
 
 10. Release 1.1: ECO 1
@@ -608,6 +612,15 @@ the pin. The synchronous reset still holds it clear for the two edges after
 the synchronizer releases, so a request that is high when the reset ends is
 taken as a new one, as before. The write flag, address and data keep their
 load enable and have no reset. Every other register is unchanged.
+
+The fields' load enable is ``reg_req && !held_request && !reg_reset``, and
+``reg_reset`` rises only two edges after the pin falls, so when the clear
+lands with ``reg_req`` still high, the fields load again from the pins at the
+next ``reg_clk`` edges. The core still executes an access already handed to
+it with the fields that it was raised with: the load needs ``reg_req`` high,
+and the host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` while
+``reg_req`` is high and ``reg_ack`` has not risen (interface description,
+section 1), so the reload writes the same values.
 
 The clear is asserted asynchronously and released on ``reg_clk``, so its
 release is timed as recovery and removal. Its assertion is bounded with the

@@ -213,15 +213,15 @@ Without the ``lanes`` and ``reset_sweep`` runs it caught 28 of 30 and 18 of
 1, survived until the ``lanes`` run (section 4) and is now caught by it. The
 survivors are listed below with what was found for each.
 
-======  ==========================================  ================================================================
-Number  Mutant                                      Finding
-======  ==========================================  ================================================================
-27      exponent slot compare stuck at 1            equivalent in use: the slot in question is the last point's, and
-                                                    writing it at every point's end leaves the last point's exponent
-                                                    in it, as before
-91,     valid bits of two combiner pipeline         feed only the combiner's clock-gate enable, so a stuck-at-1
-107     stages stuck at 1                           keeps the gate open and changes no output
-======  ==========================================  ================================================================
+=======  ==========================================  ================================================================
+Number   Mutant                                      Finding
+=======  ==========================================  ================================================================
+27       exponent slot compare stuck at 1            equivalent in use: the slot in question is the last point's, and
+                                                     writing it at every point's end leaves the last point's exponent
+                                                     in it, as before
+91, 107  valid bits of two combiner pipeline         feed only the combiner's clock-gate enable, so a stuck-at-1
+         stages stuck at 1                           keeps the gate open and changes no output
+=======  ==========================================  ================================================================
 
 Two mutants of the report FIFO (slot 2 data and a slot write enable)
 survived earlier drafts of the ``backpressure`` run. The run now holds the

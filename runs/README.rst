@@ -9,10 +9,13 @@ TFOE implementation
 1. Runs
 =======
 
-Each run of the flow that was kept is listed below by its name. Slack
+Each run of the flow that was kept is listed below by its name, except
+cts-1, cts-2 and route-2, trial runs whose records stand beside the others
+and which the next run of their stage replaced. Slack
 is at SS with the SDC's derates and uncertainty on ideal clocks, hold
 slack is on ideal clocks, overflow is that of a global route after
-placement, and area is the placed cell and tap area. From cts-3 on, slack
+placement, and area is the placed cell and tap area up to the placement runs
+and the sign-off command's cell area, without taps, from route-1 on. From cts-3 on, slack
 is on propagated clocks, hold is the worst of SS and FF, route-1's figures
 are on extracted parasitics from the flow's own timing, and signoff-1's are
 the sign-off command's (its hold figure is a removal check in shift mode).

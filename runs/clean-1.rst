@@ -32,6 +32,10 @@ sign-off           35 min      verdict below
 own checks         2 min       scan shift, four-state, utilization, clocks
 =================  ==========  ===========================================
 
+The stage times add up to 157 minutes, 11 more than the measured length of
+the whole target. They were not kept with the log's time stamps, so which of
+them is long is not known.
+
 The placed database equals that of place-4, so synthesis, scan, the floorplan
 and placement repeat exactly. The clock tree gave the figures of cts-3.
 

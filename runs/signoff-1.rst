@@ -55,11 +55,14 @@ slack          fail       setup -1.2 ps at SS (5 endpoints, rpt_ready to the rep
                           removal -38.2 ps in shift mode at SS (core_rst_n to the reset
                           synchronizer)
 parasitics     fail       1 of 81,269 nets without parasitics: ingest_clock_delay_0
-rtl, equiv,    error      the written netlist has a net and an instance of the same name,
-structure,                ingest_clock_delay_0, which Yosys refuses
-crossings,
-gatesim,
-power, ir
+rtl            error      the written netlist has a net and an instance of the same name,
+                          ingest_clock_delay_0, which Yosys refuses
+equiv          error      same cause as rtl
+structure      error      same cause as rtl
+crossings      error      same cause as rtl
+gatesim        error      same cause as rtl
+power          error      same cause as rtl
+ir             error      same cause as rtl
 record         error      no row in runs/signoff.csv yet
 =============  =========  ======================================================================
 

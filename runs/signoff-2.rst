@@ -22,7 +22,10 @@ released. The whole sign-off then ran again on the same routed wires:
 
 Every check listed as failed there failed only because its row in
 ``signoff/pending`` from signoff-1 no longer had anything under it, except
-the setup miss in ``slack``. The rows were removed afterwards.
+the setup miss in ``slack``. The rows were removed afterwards. The table
+below gives what each check found on the design, so those checks read pass
+there although the verdict lists them as failed. ``record`` went from error
+to open in the same run.
 
 2. Before and after
 ===================

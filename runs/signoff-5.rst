@@ -19,7 +19,8 @@ hold the base die to 43,000 um^2. The sign-off command gave:
 ones, and ``constrained`` times the ``reg_ack`` gate by its ``set_max_delay``
 alone, as it notes for both reset pins. The figures equal those of
 signoff-4, since the layout is the same, except the exception counts that the
-new bound adds (18 exceptions on 310 endpoints, against 17 on 308):
+new bound adds (18 exceptions on 310 endpoints, against 17 on 308) and the
+mutant score, which is 29 of 30 against 28 of 30:
 
 ==============================  ==================  ==================
 Figure                          signoff-4           signoff-5

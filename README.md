@@ -45,7 +45,7 @@ command's, and the others come from the project's own checks in the same run.
 | Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | same netlist | 1,646 |
 | Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 | same netlist | 81,754 synthesized from the patched RTL |
 | Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% | 53.33% | 53.33% |
-| Cell area growth from the scan netlist | at most 15% | 0.35% | 0.51% | 0.51% |
+| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.35% | 0.51% | 0.51% |
 | SLVT share of cells | at most 32% | 11.47% | 11.43% | 11.43% |
 | Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north | +3.3 to +43.8 ps west, +15.8 to +24.6 ps north | +3.2 to +43.7 ps west, +15.9 to +24.2 ps north |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
