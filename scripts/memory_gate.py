@@ -6,8 +6,10 @@
 
 The stage waits until N GB of the pool are free, holds them while
 COMMAND runs, and samples the resident memory of COMMAND's process
-tree, every two seconds after the first few. Its peak is appended to
-the pool's record.
+tree, every two seconds after the first few. Its start (UTC), length
+and peak are appended to the pool's record, peaks.txt, and the largest
+sample of each minute to samples/STAGE.txt beside it, so that a run's
+timeline and each stage's memory over time can be read afterwards.
 """
 
 import argparse
@@ -109,23 +111,42 @@ def main():
 
     pool_dir = os.path.dirname(args.pool) or "."
     os.makedirs(pool_dir, exist_ok=True)
+    asked = time.time()
     others = claim(args.pool, args.budget, args.gb, args.name)
     start = time.time()
+    samples_dir = os.path.join(pool_dir, "samples")
+    os.makedirs(samples_dir, exist_ok=True)
+    samples = open(os.path.join(samples_dir, args.name.replace("/", "_") + ".txt"), "w")
+    samples.write(f"# {args.name}: started {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime(start))} UTC; "
+                  "minute, largest resident sample of the process tree in GB\n")
     peak = 0
     try:
         process = subprocess.Popen(command)
         interval = 0.1
+        minute = 0
+        minute_peak = 0
         while process.poll() is None:
-            peak = max(peak, tree_rss(process.pid))
+            rss = tree_rss(process.pid)
+            peak = max(peak, rss)
+            now = int((time.time() - start) // 60)
+            if now != minute:
+                samples.write(f"{minute} {minute_peak / 2**30:.2f}\n")
+                samples.flush()
+                minute, minute_peak = now, 0
+            minute_peak = max(minute_peak, rss)
             time.sleep(interval)
             interval = min(2.0, interval * 2)
+        samples.write(f"{minute} {minute_peak / 2**30:.2f}\n")
         status = process.returncode
     finally:
+        samples.close()
         release(args.pool)
 
     # Peaks are in GB of resident memory, with what else was held at the start.
     minutes = (time.time() - start) / 60
-    line = (f"{args.name:<28} claimed {args.gb:5.1f} GB  peak {peak / 2**30:5.1f} GB  "
+    waited = (start - asked) / 60
+    line = (f"{args.name:<28} start {time.strftime('%H:%M:%S', time.gmtime(start))}  "
+            f"waited {waited:5.1f} min  claimed {args.gb:5.1f} GB  peak {peak / 2**30:5.1f} GB  "
             f"beside {others:5.1f} GB  {minutes:6.1f} min  exit {status}")
     with open(os.path.join(pool_dir, "peaks.txt"), "a") as handle:
         handle.write(line + "\n")
