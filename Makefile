@@ -46,17 +46,23 @@ export W
 # Memory
 # --------------------------------------------------------------
 
-# Stages that can run side by side each claim their measured peak from
-# a pool of MEMORY_BUDGET_GB and wait until it is free (runs/memory.rst).
+# Stages that can run side by side each claim their peak, as the gate
+# sampled it, from a pool of MEMORY_BUDGET_GB and wait until it is free
+# (runs/memory.rst).
 MEMORY_BUDGET_GB ?= 40
 export MEMORY_BUDGET_GB
 MEMORY_POOL    ?= build/.memory/pool
 MEMORY_GATE    := python3 scripts/memory_gate.py --pool $(MEMORY_POOL)
-MEMORY_ROUTE   := 30
-MEMORY_SIGNOFF := 22
-MEMORY_STAGE   := 8
+MEMORY_ROUTE   := 32
+MEMORY_STAGE   := 3
 
 OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
+
+# The route and ECO rounds run alone in memory, so the router takes 14
+# threads. The route, ECO and ECO 1 stages give the same databases at
+# 14 threads as at 8 (runs/memory.rst, section 3).
+ROUTE_THREADS  := 14
+OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
 OPENROAD      = $(MEMORY_GATE) --gb $(MEMORY_STAGE) --name $(NAME)-$(notdir $@) -- $(OPENROAD_RUN)
 
 # The placed layout picture is drawn without a display.

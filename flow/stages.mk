@@ -30,7 +30,7 @@ $(eval $(call inputs,route,flow/scripts/route.tcl $(STAGE_TCL) constraints/func.
 $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.sha256
 	mkdir -p $(BUILD)/route
 	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name route-$(NAME) -- \
-	  $(OPENROAD_RUN) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	  $(OPENROAD_ROUTE) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 # --------------------------------------------------------------
 # ECO
@@ -42,7 +42,7 @@ eco: $(BUILD)/eco/tfoe_eco.odb
 
 $(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(OUTLINE)) $(STAGE_TCL) constraints/func.sdc))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256
-	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(OPENROAD_RUN)
+	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(OPENROAD_ROUTE)
 endif
 
 # --------------------------------------------------------------
@@ -89,19 +89,42 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 # --------------------------------------------------------------
 
 # Every check runs even when one before it fails, and the target fails
-# if any of them did. After the shared synthesis and scan stages, the
-# two outlines are built side by side, and each is signed off as soon
-# as what it needs is built. The reduced outline's sign-off compares it
-# with the base outline's final database, and ECO 1 starts from the
-# reduced outline's, so each waits for what it needs. Every stage
-# claims its peak memory from one pool, so route and ECO (about 29 GB
-# each) never run beside each other or beside a sign-off run.
-.PHONY: final-base final-reduced final-eco1 signoff-base signoff-reduced signoff-eco1 eco1-checks
+# if any of them did. A route or ECO round (about 30 GB) and a sign-off
+# run (19 to 21 GB) never fit in the pool together, so the three levels
+# are built first, with the router's rounds taking turns on the pool
+# while the smaller stages run beside them, and signed off after the
+# last round (runs/memory.rst). ECO 1's synthesis runs beside the scan
+# stage, since it needs only the patched RTL.
+.PHONY: build-base build-reduced build-eco1 signoff-base signoff-reduced signoff-eco1 \
+        level-checks eco1-checks
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory scan || exit 1; \
-	$(MAKE) --no-print-directory -k -j3 signoff-base signoff-reduced signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory -j2 scan eco1-synth || exit 1; \
+	$(MAKE) --no-print-directory -k -j4 build-base build-reduced build-eco1 || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-base signoff-reduced signoff-eco1 level-checks || status=1; \
+	exit $$status
+
+build-base:
+	$(MAKE) --no-print-directory OUTLINE=base finish views
+
+build-reduced:
+	$(MAKE) --no-print-directory OUTLINE=reduced finish views
+
+build-eco1: build-reduced
+	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 finish views
+
+signoff-base:
+	$(MAKE) --no-print-directory OUTLINE=base signoff-outline
+
+signoff-reduced:
+	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline
+
+signoff-eco1:
+	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 signoff-outline
+
+level-checks:
+	status=0; \
 	$(MAKE) --no-print-directory pin-compare PINS_BASE=build/tfoe/views/tfoe.pins \
 	  PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins || status=1; \
 	$(MAKE) --no-print-directory pin-compare-eco1 PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins \
@@ -111,31 +134,23 @@ signoff:
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
-final-base:
-	$(MAKE) --no-print-directory OUTLINE=base finish
+# A sign-off run's jobs and claim are set by level. Two runs of 3 jobs
+# fit the pool together, and ECO 1's run of 6 jobs runs alone.
+SIGNOFF_JOBS_tfoe              := 3
+SIGNOFF_JOBS_tfoe_reduced      := 3
+SIGNOFF_JOBS_tfoe_reduced_eco1 := 6
+MEMORY_SIGNOFF_3 := 20
+MEMORY_SIGNOFF_6 := 22
+SIGNOFF_JOBS   = $(SIGNOFF_JOBS_$(NAME))
+MEMORY_SIGNOFF = $(MEMORY_SIGNOFF_$(SIGNOFF_JOBS))
 
-final-reduced:
-	$(MAKE) --no-print-directory OUTLINE=reduced finish
-
-final-eco1: final-reduced
-	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 finish
-
-signoff-base: final-base
-	$(MAKE) --no-print-directory OUTLINE=base signoff-outline
-
-signoff-reduced: final-base final-reduced
-	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline
-
-signoff-eco1: final-reduced final-eco1
-	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 signoff-outline
-
-# SIGNOFF_ARGS passes options such as -j or --record to the command.
+# SIGNOFF_ARGS passes options such as --release or --record to the command.
 SIGNOFF_ARGS ?=
 
 signoff-outline: finish views
 	status=0; \
 	$(MEMORY_GATE) --gb $(MEMORY_SIGNOFF) --name signoff-$(NAME) -- \
-	  signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	CHECK_DB=$(BUILD)/eco/tfoe_eco.odb CHECK_SPEF=$(BUILD)/eco/tfoe_eco.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	$(MAKE) --no-print-directory model-compare || status=1; \

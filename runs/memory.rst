@@ -1,10 +1,10 @@
 .. ============================================================
-.. memory.rst : memory plan of make signoff
+.. memory.rst : memory plan and schedule of make signoff
 .. ============================================================
 
-===========================
-Memory plan of make signoff
-===========================
+=========================================
+Memory plan and schedule of make signoff
+=========================================
 
 1. Failure
 ==========
@@ -18,84 +18,224 @@ beside it, and the pin comparison failed for want of the reduced pin list.
 The route lock of release 1.0 kept the four route and ECO stages apart, but
 nothing kept a sign-off run away from them.
 
-2. Plan
-=======
-
-Every stage that ``make signoff`` can run beside another now claims its
-measured peak from one pool before it starts, and waits while the claims
-already held and its own would exceed ``MEMORY_BUDGET_GB`` (40 GB, 85% of
-the machine). The gate (``scripts/memory_gate.py``) samples the resident
-memory of the stage's whole process tree while it runs and appends the peak
-to ``build/.memory/peaks.txt``, with what the other stages held at its start.
-A stage that finds the pool empty starts whatever it claims, so no claim can
+Every stage that ``make signoff`` can run beside another therefore claims
+its peak from one pool before it starts, and waits while the claims already
+held and its own would exceed ``MEMORY_BUDGET_GB`` (40 GB, 85% of the
+machine). The gate (``scripts/memory_gate.py``) samples the resident memory
+of the stage's whole process tree every two seconds while it runs. It appends
+the stage's start, wait, length and peak to ``build/.memory/peaks.txt``, and
+the largest sample of each minute to ``build/.memory/samples/STAGE.txt``. A
+stage that finds the pool empty starts whatever it claims, so no claim can
 block the build. ``MEMORY_POOL`` moves the pool, so that two checkouts on one
 machine share it.
 
-The claims are set from the peaks below.
+2. Where the router holds its memory
+====================================
 
-==========================================  ============  =========  ==============================================
-Stage                                       Peak          Claim      Measured on
-==========================================  ============  =========  ==============================================
-synthesis (Yosys)                           0.5 GB        none       release 1.0 build, Yosys log
-scan, floorplan                             0.4, 1.4 GB   8 GB       gate, scan and floorplan of both outlines
-global placement, placement                 1.6, 1.7 GB   8 GB       gate, both outlines
-clock tree                                  1.9 GB        8 GB       gate, both outlines
-detailed route                              28.1 GB       30 GB      router's own peak, release 1.0, both outlines
-ECO round of release 1.0                    29.4 GB       30 GB      router's own peak, release 1.0, reduced outline
-ECO 1 round                                 28.2 GB       30 GB      gate, runs eco1-1 and eco1-2
-finish, views (one session each)            2.2 GB        8 GB       gate, runs eco1-1 and eco1-2
-model comparison, own checks                1.5 GB        8 GB       gate, runs eco1-1 and eco1-2
-sign-off run, ``-j 6``                      21.4 GB       22 GB      gate, ``tfoe_reduced`` on release 1.0's build;
-                                                                     20.4 and 21.3 GB on ECO 1
-==========================================  ============  =========  ==============================================
+The detailed router reports its resident memory after pin access, after
+track assignment and at every tenth of each iteration (DRT-0267 and the
+progress lines). The table below gives those lines for release 1.0's base
+route and ECO round, ECO 1's round of run eco1-2, and two measurements of
+this plan: the base route stage at 14 threads (run route-t14), and the base
+outline's detailed route alone at 4 threads on release 1.0's global-route
+database (run route-t4, ``scripts/detailed_route_only.tcl``), in GB.
 
-With these claims a route or ECO round runs alone or beside stages of up to
-10 GB (placement, clock tree, finish and views of another level), and a
-sign-off run runs beside no route, ECO round or other sign-off run. The
-largest sum that the plan allows is 30 + 8 = 38 GB of claims, against
-measured peaks of 29.4 + 1.9 GB.
+=============================  ===========  ===========  ===========  ===========  ===========
+Step                           Route, 8     Route, 14    Route, 4     ECO, 8       ECO 1, 8
+                               threads      threads      threads,     threads      threads
+                                                         own session
+=============================  ===========  ===========  ===========  ===========  ===========
+pin access                     2.9          3.0          0.6          4.4          4.4
+track assignment               4.6          4.4          2.0          5.9          6.3
+iteration 0, 10%               8.3          9.3          5.3          11.5         11.1
+iteration 0, 20%               16.9         18.1         13.9         23.1         22.4
+iteration 0, 30%               20.3         21.3         17.3         27.7         27.8
+iteration 0, 50%               21.5         24.1         19.2         26.9         26.8
+iteration 0, end               25.5         26.1         23.3         27.2         26.8
+peak of the whole route        28.1         30.0         24.9         29.2         28.8
+detailed route, minutes        46.3         23.9         78.4         21.1         17.0
+=============================  ===========  ===========  ===========  ===========  ===========
 
-3. Cores
-========
+The memory is built up in iteration 0 as the router's workers pass over the
+die, and it stays to the end of the route. In an ECO round most workers
+find nothing to repair, so they pass faster and the memory rises faster, but
+to the same level. The workers of one batch add 2 to 4 GB on top while they
+run, and that part grows with the thread count: the peak is 24.9 GB at 4
+threads, 28.1 GB at 8 and 30.0 GB at 14. The part built in iteration 0 does
+not depend on the thread count. ECO 1's round with the allocator's mmap
+threshold fixed at 128 KiB (``MALLOC_MMAP_THRESHOLD_``, run eco1-mmap) held
+10.8 and 22.3 GB at 10% and 20% of iteration 0, as against 11.1 and 22.4 GB
+without, and was stopped there, so large blocks that the workers free and
+the allocator keeps do not explain it. No lever was found that brings a route under about
+24 GB, so a route or ECO round and a sign-off run (section 4) never fit in
+the pool together.
 
-Every OpenROAD stage runs at 8 threads and the sign-off command at 6 jobs
-(``SIGNOFF_ARGS="--release -j 6"``). At most a route or ECO round and one
-stage of another level run together, so 16 threads at most compete for the
-15 cores, and only while that other stage runs.
+3. Thread count of the router
+=============================
 
-4. Clean-checkout run
-=====================
+Run route-t4 routed release 1.0's base global-route database at 4 threads in
+a session of its own. The routed database differs from release 1.0's (0
+violations, iteration 0 left 20,992 violations against 20,750). That session
+lacks the route stage's own pin access and global route, so the difference
+does not separate the thread count from the session.
+
+Run route-t14 ran the base outline's route stage exactly as make runs it
+(``flow/scripts/route.tcl`` on release 1.0's clock-tree database), at 14
+threads in place of 8. Every file that it writes equals release 1.0's byte
+for byte except the SPEF, whose only difference is its ``*DATE`` line:
+
+.. code-block:: text
+
+   tfoe_global_route.odb  ed5191a76d82...  equal
+   route.guide            0763bd07c31b...  equal
+   tfoe_route.odb         5d3665590455...  equal
+   tfoe_route.def         186ad3948d7c...  equal
+   tfoe_route.spef        only the *DATE line differs
+   route.rpt, setup_paths.rpt, hold_paths.rpt, electrical.rpt  equal
+
+Each iteration left the same violation count as release 1.0's (20,750,
+2,214, 1,148, 34, 2, 2, 0). The stage took 34 minutes, against 62 at 8
+threads, and the gate sampled 29.3 GB (router's own peak 30.0 GB).
+
+Run eco-t14 then ran the reduced outline's ECO stage (``flow/scripts/eco.sh``
+with its pin list) at 14 threads on release 1.0's routed database. Its
+database and reports equal release 1.0's byte for byte, and its SPEF differs
+only in the ``*DATE`` line. Every iteration left release 1.0's violation
+count (1,695, 160, 120, 0), the round routed clean at its first attempt, and
+the stage took 20 minutes against 31, with a gate sample of 30.2 GB (router's
+own peak 30.9 GB).
+
+Run eco1-t14 ran ECO 1's round (``flow/scripts/eco1.tcl``) at 14 threads on
+the same start as run eco1-2. Its database and reports equal eco1-2's byte
+for byte, and its SPEF differs only in the ``*DATE`` line. It took 19.6
+minutes against 23.3, with a gate sample of 30.5 GB (router's own peak 31.3
+GB).
+
+The route and ECO stages of both outlines and ECO 1's round therefore run at
+14 threads (``ROUTE_THREADS``). The base outline's ECO round and the reduced
+outline's route were not run at 14 threads here, so the clean-checkout run
+has to show by hash that their databases equal release 1.0's.
+
+4. Sign-off run at fewer jobs
+=============================
+
+The sign-off command was run on ``tfoe_reduced`` from release 1.0's build at
+3 and at 2 jobs, with ``--release``, each beside one of the router runs
+above. The table below gives them beside release 1.0's run at 6 jobs.
+
+====================  ===================  ===================  ===================
+Figure                6 jobs               3 jobs               2 jobs
+====================  ===================  ===================  ===================
+Peak, gate            21.4 GB              19.0 GB              18.8 GB
+Length                36 min               73 min               104 min
+Beside it             the base outline's   route-t4 (4          route-t4, eco1-mmap,
+                      sign-off, 6 min      threads)             an ECO 1 sign-off
+                                                                run, route-t14 and
+                                                                an ECO round
+Verdict               PASS, 31 checks      PASS, 31 checks      PASS, 31 checks
+====================  ===================  ===================  ===================
+
+The length at 6 jobs is that of release 1.0's own run, and its peak that of
+a later run on the same build under the gate. The runs at 3 and 2 jobs
+shared the cores with the runs named in the table, so their lengths are
+longer than alone. The ECO 1 sign-off run beside the run at 2 jobs was
+started by mistake, by a dry run of make on the new sign-off rule, whose
+recursive lines run. It ended after about 30 minutes without a report.
+
+At 3 jobs every figure of the report equals that of the run at 6 jobs except
+``rtl_simulation_s``, the bench's wall-clock time (22.9 against 22.4 s), and
+every check's items read the same apart from the folder names. The same
+holds at 2 jobs, with 27.7 s for the bench.
+
+Fewer jobs save little memory, because two processes hold most of it: the
+command's own process, 8.6 to 9.6 GB from its first minutes to its end, and
+the OpenROAD session of its ``routing`` check, 7.4 to 9.9 GB for about a
+quarter of an hour. A sign-off run at any job count therefore needs about 19
+GB, and beside a route of 28 to 30 GB it exceeds both the 40 GB pool and the
+machine's 47 GB. Two sign-off runs of 3 jobs fit the pool together.
+
+5. Claims
+=========
+
+The claims below are set from the gate's own samples. The router's rounds
+claim 32 GB, since the gate sampled 29.3 to 30.5 GB at 14 threads and the
+router reported peaks 0.7 to 0.8 GB above the gate's samples in the same
+rounds. A sign-off run of 3 jobs claims 20 GB against its samples of 19.0
+and 18.8 GB, and one of 6 jobs 22 GB against samples of 19.5 to 21.4 GB.
+Every other stage claims 3 GB, against gate samples of at most 2.2 GB over
+finish, views, model comparison and the stages up to the clock tree of every
+run since the gate was added.
+
+==========================================  ===============================  =========
+Stage                                       Gate samples                     Claim
+==========================================  ===============================  =========
+route stage, 14 threads                     29.3 GB (route-t14)              32 GB
+ECO round of release 1.0, 14 threads        30.2 GB (eco-t14)                32 GB
+ECO 1 round, 14 threads                     30.5 GB (eco1-t14)               32 GB
+sign-off run, 3 jobs                        19.0, 18.8 GB                    20 GB
+sign-off run, 6 jobs                        19.5, 20.4, 21.3, 21.4 GB        22 GB
+scan, floorplan, placement, clock tree      0.3 to 1.9 GB                    3 GB
+finish, views, model comparison             0.5 to 2.2 GB                    3 GB
+==========================================  ===============================  =========
+
+6. Schedule
+===========
+
+``make signoff`` runs in three steps. The shared synthesis and scan stages
+run beside ECO 1's synthesis of the patched RTL. The three levels are then
+built to their views, with the router's five rounds taking turns on the pool
+and the other stages running beside them. The three sign-off runs and the
+project's own checks come last: the two outlines' runs at 3 jobs together,
+and ECO 1's at 6 jobs alone, before or after them, as the pool allows. The
+timeline below is built from the stage times measured above and in release
+1.0 and run eco1-2, in minutes from the start.
+
+==========  ==========  ==============================================  ===============
+Start       Length      Stage                                           Memory claimed
+==========  ==========  ==============================================  ===============
+0           6           synthesis, scan; ECO 1's synthesis beside       3 + 3 GB
+6           11          floorplan, placement, clock tree of both        3 + 3 GB
+                        outlines side by side
+17          34          route, base outline                             32 GB
+51          34          route, reduced outline                          32 GB
+85          20          ECO round, base outline                         32 GB
+105         20          ECO round, reduced outline; base finish and     32 + 3 GB
+                        views beside it
+125         1           finish, reduced outline                         3 GB
+126         20          ECO 1 round; reduced views beside it            32 + 3 GB
+146         6           ECO 1 finish and views                          3 GB
+152         65 to 75    sign-off of both outlines, 3 jobs each, and     20 + 20 GB
+                        the own checks
+217 to 227  30          sign-off of ECO 1, 6 jobs                       22 GB
+247 to 257  3           utilization, clock and model checks of ECO 1    3 GB
+250 to 260              end
+==========  ==========  ==============================================  ===============
+
+The plan comes to about 4 hours 10 minutes to 4 hours 20 minutes. The
+router's rounds take 2 hours 8 minutes of it, at 14 threads with one core
+left to the stages beside them, and the sign-off runs the last 1 hour 35 to
+1 hour 45 minutes. The base outline's ECO round and the reduced outline's
+route are taken at the lengths measured on the other outline, and the two
+sign-off runs of 3 jobs side by side at the length of one beside a route of
+4 threads. The round order that the gate gives may differ from the table's,
+which does not change the sum. Only the clean-checkout run will show the
+length.
+
+7. Earlier clean-checkout run
+=============================
 
 A clean checkout of commit 0e4836f ran ``make signoff SIGNOFF_ARGS="--release
--j 6"`` from 23:29 UTC beside ECO 1's sign-off run of the development build,
-with both on one pool. The stages up to the clock tree of both outlines ran
-side by side, each beside a claim of 22 or 30 GB, and then the gate held the
-base outline's route while the sign-off run held its 22 GB:
+-j 6"`` under the earlier plan, in which the levels were signed off as soon
+as each was built and every round ran at 8 threads. The gate held the base
+outline's route while a sign-off run held its 22 GB:
 
 .. code-block:: text
 
    memory gate: tfoe-tfoe_cts.odb            claimed   8.0 GB  peak   1.9 GB  beside  30.0 GB     3.0 min  exit 0
    memory gate: route-tfoe waits for 30 GB; held: signoff-tfoe_reduced_eco1 22 GB, tfoe_reduced-tfoe_cts.odb 8 GB
-   memory gate: tfoe_reduced-tfoe_cts.odb    claimed   8.0 GB  peak   1.9 GB  beside  30.0 GB     3.1 min  exit 0
-   memory gate: route-tfoe_reduced waits for 30 GB; held: signoff-tfoe_reduced_eco1 22 GB
 
-The run was stopped at 00:02 UTC, 33 minutes in, while the routes waited,
-to give the pool back to ECO 1's sign-off. Every database that it had built
-(synthesis, scan, and the floorplan, placement and clock tree of both
-outlines) equals release 1.0's byte for byte, so the memory claims change
-nothing that the stages make. No clean-checkout run of the three levels has
-passed yet.
-
-5. Length
-=========
-
-Only one route or ECO round fits in memory at a time, and a sign-off run
-needs most of what is left, so the five route and ECO rounds and the three
-sign-off runs run one after another. From release 1.0's stage times (stages
-up to the clock tree 16 minutes, route 62 minutes, ECO 31 to 34 minutes,
-sign-off 36 to 38 minutes) and ECO 1's (synthesis 4, ECO 23, finish and views
-6, sign-off 30 minutes), a clean-checkout ``make signoff`` of the three levels
-takes about 6 hours: 16 minutes to the clock tree, 3 hours 32 minutes of route
-and ECO rounds, 1 hour 45 minutes of three sign-off runs, and the rest in
-finish, views and the own checks, which run beside them. Release 1.0, which
-let sign-off runs overlap the routes, took 4 hours 8 minutes for two levels.
+The run was stopped 33 minutes in, while the routes waited. Every database
+that it had built (synthesis, scan, and the floorplan, placement and clock
+tree of both outlines) equals release 1.0's byte for byte. Under that plan
+the five rounds and three sign-off runs ran one after another, about 6 hours
+in all.

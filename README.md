@@ -139,15 +139,18 @@ under `/var/cache`, so that every run starts from committed files. A stage is
 rebuilt when the database before it is newer or when the content of its
 scripts or constraints changes, so touching a file rebuilds nothing.
 
-`make signoff` needs a machine of 15 cores and 47 GB. Each stage claims its
-measured peak memory from a pool of 40 GB (`MEMORY_BUDGET_GB`) and waits
-until the pool has room: 30 GB for a detailed route or ECO round (peak 29.4
-GB), 22 GB for a sign-off run at 6 jobs (peak 21.4 GB) and 8 GB for any other
-stage (peak 2.2 GB). A route or ECO round therefore never runs beside another
-one or beside a sign-off run, and at most 16 threads run at once
-([runs/memory.rst](runs/memory.rst)). From the measured stage times, the
-three levels take about 6 hours from a clean checkout, by the estimate of
-[runs/memory.rst](runs/memory.rst), section 5.
+`make signoff` needs a machine of 15 cores and 47 GB, and a release is built
+with `make signoff SIGNOFF_ARGS=--release`. Each stage claims its peak
+memory, as the gate sampled it, from a pool of 40 GB (`MEMORY_BUDGET_GB`) and
+waits until the pool has room: 32 GB for a route or ECO round at 14 threads
+(sampled up to 30.5 GB), 20 GB for a sign-off run of 3 jobs and 22 GB for one
+of 6 jobs (19.0 and 21.4 GB), and 3 GB for any other stage (at most 2.2 GB).
+A route or ECO round never fits beside a sign-off run, so the three levels
+are built first, with the router's rounds taking turns, and then signed off,
+the two outlines side by side at 3 jobs each and ECO 1 at 6 jobs. By the
+stage times measured for [runs/memory.rst](runs/memory.rst), section 6, this
+takes about 4 hours 10 to 20 minutes from a clean checkout. No whole run of this plan has been
+made yet.
 
 ## Releases
 
@@ -159,13 +162,16 @@ three levels take about 6 hours from a clean checkout, by the estimate of
 ## Open items
 
 `signoff/pending` holds no row. Release 1.1 is not recorded, because no
-clean-checkout `make signoff` of all three levels has run to its end: with
-route, ECO and sign-off runs kept apart in memory it takes about 6 hours
-([runs/memory.rst](runs/memory.rst)), and the one started was stopped after 33
-minutes to leave the memory to ECO 1's sign-off. ECO 1 is signed off on a
-build whose start is the reduced database of release 1.0's clean-checkout
-build at 830581c, whose RTL, constraints and stage scripts are unchanged
-since; only the make rules around them now claim memory.
+clean-checkout `make signoff` of all three levels has run to its end. Under
+the earlier plan, with every round at 8 threads and each level signed off as
+soon as it was built, it would have taken about 6 hours. The plan of
+[runs/memory.rst](runs/memory.rst) is estimated at 4 hours 10 to 20 minutes, and its
+clean-checkout run is the next step. ECO 1 is signed off on a build whose
+start is the reduced database of release 1.0's clean-checkout build at
+830581c, whose RTL, constraints and stage scripts are unchanged since; the
+make rules around them now claim memory, and the router's rounds run at 14
+threads, which gave release 1.0's route database byte for byte on the base
+outline.
 
 Finding L7, a register request executed after `reg_rst_n` falls, is closed
 on ECO 1; the two outlines of release 1.0 keep it, as the interface
