@@ -87,7 +87,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 .PHONY: synth scan floorplan global-place place ci-flow early \
         check-floorplan check-floorplan-fault density-map test test-function test-early \
         test-checks test-eco1 ci-flow-base ci-flow-reduced early-base early-reduced early-eco1 scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
-        pin-compare pin-compare-fault pin-compare-eco1 pin-compare-eco1-fault
+        pin-compare pin-compare-fault pin-compare-eco1 pin-compare-eco1-fault \
+        build-hashes build-hashes-eco1 build-hashes-fault
 
 # --------------------------------------------------------------
 # Synthesis
@@ -260,6 +261,35 @@ pin-compare-eco1-fault:
 	grep -q "^PASS  outline" build/checks/pins/fault_eco1/check.log
 
 # --------------------------------------------------------------
+# Build hashes
+# --------------------------------------------------------------
+
+# Release 1.0's stages are unchanged, so a rebuild must give its
+# netlists and databases byte for byte (runs/release-1.0.sha256).
+build-hashes:
+	python3 scripts/build_hashes.py --levels tfoe tfoe_reduced --check runs/release-1.0.sha256
+
+# ECO 1 against run eco1-2, for the release record. It may differ
+# without failing a release, since ECO 1 is signed off on its own.
+build-hashes-eco1:
+	python3 scripts/build_hashes.py --levels tfoe_reduced_eco1 --check runs/eco1-2.sha256
+
+# Two files listed, one of them then changed: the check must fail on
+# that one and pass the other.
+HASH_FAULT := build/checks/hashes/fault
+
+build-hashes-fault:
+	rm -rf $(HASH_FAULT)
+	mkdir -p $(HASH_FAULT)/root
+	cp views/tfoe.pins views/tfoe_reduced.pins $(HASH_FAULT)/root/
+	python3 scripts/build_hashes.py --root $(HASH_FAULT)/root --files tfoe.pins tfoe_reduced.pins > $(HASH_FAULT)/list
+	echo "# changed" >> $(HASH_FAULT)/root/tfoe_reduced.pins
+	! python3 scripts/build_hashes.py --root $(HASH_FAULT)/root --files tfoe.pins tfoe_reduced.pins \
+	  --check $(HASH_FAULT)/list | tee $(HASH_FAULT)/check.log
+	grep -q "^FAIL  tfoe_reduced.pins: differs" $(HASH_FAULT)/check.log
+	grep -q "^PASS  tfoe.pins" $(HASH_FAULT)/check.log
+
+# --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
 
@@ -305,7 +335,7 @@ early-eco1:
 test-checks: ci-flow
 	$(MAKE) four-state four-state-fault reg-reset reg-reset-fault scan-shift scan-shift-fault check-floorplan-fault pin-compare pin-compare-fault
 	$(MAKE) OUTLINE=reduced check-floorplan-fault
-	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1 pin-compare-eco1-fault
+	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1 pin-compare-eco1-fault build-hashes-fault
 
 -include flow/stages.mk
 -include flow/views.mk

@@ -154,6 +154,23 @@ quarter of an hour. A sign-off run at any job count therefore needs about 19
 GB, and beside a route of 28 to 30 GB it exceeds both the 40 GB pool and the
 machine's 47 GB. Two sign-off runs of 3 jobs fit the pool together.
 
+The gate's record of the measurement runs, as ``scripts/gate_timeline.py``
+prints it, is given below. Times are UTC on 2026-12-22. The claims were set
+by hand for these runs, and the three runs at 14 threads used a budget of 46
+GB, watched by a script that would have stopped them before the machine ran
+out of memory.
+
+=======================  ========  ======  ======  ======  =====  =======  ======  ====
+Stage                    Start     Minute  Waited  Length  Claim  Peak     Beside  Exit
+=======================  ========  ======  ======  ======  =====  =======  ======  ====
+meas-signoff-reduced-j3  02:00:01  0       0.0     73.1    12 GB  19.0 GB  28 GB   0
+meas-route-base-t4       02:00:01  0       0.0     85.2    28 GB  24.3 GB  0 GB    0
+meas-signoff-reduced-j2  03:13:57  74      0.0     104.4   12 GB  18.8 GB  28 GB   0
+meas-route-base-t14      04:19:18  139     0.0     34.2    34 GB  29.3 GB  12 GB   0
+meas-eco-reduced-t14     04:53:37  174     0.0     20.1    34 GB  30.2 GB  12 GB   0
+meas-eco1-t14            05:13:49  194     0.0     19.6    34 GB  30.5 GB  0 GB    0
+=======================  ========  ======  ======  ======  =====  =======  ======  ====
+
 5. Claims
 =========
 
@@ -210,6 +227,12 @@ Start       Length      Stage                                           Memory c
 247 to 257  3           utilization, clock and model checks of ECO 1    3 GB
 250 to 260              end
 ==========  ==========  ==============================================  ===============
+
+The own checks of the last step include ``make build-hashes``, which
+compares every netlist and database of the two outlines with release 1.0's
+hashes (``runs/release-1.0.sha256``, written from release 1.0's build by
+``scripts/build_hashes.py``), so a run whose route or ECO rounds at 14
+threads differ from release 1.0's fails.
 
 The plan comes to about 4 hours 10 minutes to 4 hours 20 minutes. The
 router's rounds take 2 hours 8 minutes of it, at 14 threads with one core

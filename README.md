@@ -131,6 +131,7 @@ database (`flow/eco1.mk`).
 | `make pin-compare`, `make pin-compare-eco1` | the two outlines' pin lists compared; ECO 1's against the reduced outline's |
 | `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
 | `make model-compare` | the SS model against flat timing on port paths |
+| `make build-hashes`, `make build-hashes-eco1` | the build's netlists and databases against release 1.0's (`runs/release-1.0.sha256`) and ECO 1's against run eco1-2's (`runs/eco1-2.sha256`) |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
