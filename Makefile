@@ -5,6 +5,17 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# A stage that fails leaves no database for the next one to take.
+.DELETE_ON_ERROR:
+
+# The release rules run whole stages from recursive make lines, which
+# make runs even in a dry run.
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+ifneq ($(filter signoff build-% signoff-% level-checks,$(MAKECMDGOALS)),)
+$(error a dry run of $(MAKECMDGOALS) would run its stages: give the stage targets instead)
+endif
+endif
+
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

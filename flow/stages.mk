@@ -95,32 +95,50 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 # while the smaller stages run beside them, and signed off after the
 # last round (runs/memory.rst). ECO 1's synthesis runs beside the scan
 # stage, since it needs only the patched RTL.
-.PHONY: build-base build-reduced build-eco1 signoff-base signoff-reduced signoff-eco1 \
-        level-checks eco1-checks
+.PHONY: build-base build-reduced-final build-reduced build-eco1 signoff-base signoff-reduced \
+        signoff-eco1 level-checks eco1-checks
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j2 scan eco1-synth || exit 1; \
+	$(MAKE) --no-print-directory -k -j2 scan eco1-synth || status=1; \
+	$(MAKE) --no-print-directory scan || exit 1; \
 	$(MAKE) --no-print-directory -k -j4 build-base build-reduced build-eco1 || status=1; \
 	$(MAKE) --no-print-directory -k -j4 signoff-base signoff-reduced signoff-eco1 level-checks || status=1; \
 	exit $$status
 
+# A level is signed off only if its build ended without an error, so
+# that a failed round is neither taken nor run again by the sign-off
+# step. ECO 1's round needs only the reduced outline's final database.
+LEVELS_BUILT := build/.levels
+
 build-base:
+	rm -f $(LEVELS_BUILT)/tfoe
 	$(MAKE) --no-print-directory OUTLINE=base finish views
+	mkdir -p $(LEVELS_BUILT) && touch $(LEVELS_BUILT)/tfoe
 
-build-reduced:
-	$(MAKE) --no-print-directory OUTLINE=reduced finish views
+build-reduced-final:
+	$(MAKE) --no-print-directory OUTLINE=reduced finish
 
-build-eco1: build-reduced
+build-reduced: build-reduced-final
+	rm -f $(LEVELS_BUILT)/tfoe_reduced
+	$(MAKE) --no-print-directory OUTLINE=reduced views
+	mkdir -p $(LEVELS_BUILT) && touch $(LEVELS_BUILT)/tfoe_reduced
+
+build-eco1: build-reduced-final
+	rm -f $(LEVELS_BUILT)/tfoe_reduced_eco1
 	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 finish views
+	mkdir -p $(LEVELS_BUILT) && touch $(LEVELS_BUILT)/tfoe_reduced_eco1
 
 signoff-base:
+	test -f $(LEVELS_BUILT)/tfoe || { echo "ERROR: tfoe was not built"; exit 1; }
 	$(MAKE) --no-print-directory OUTLINE=base signoff-outline
 
 signoff-reduced:
+	test -f $(LEVELS_BUILT)/tfoe_reduced || { echo "ERROR: tfoe_reduced was not built"; exit 1; }
 	$(MAKE) --no-print-directory OUTLINE=reduced signoff-outline
 
 signoff-eco1:
+	test -f $(LEVELS_BUILT)/tfoe_reduced_eco1 || { echo "ERROR: tfoe_reduced_eco1 was not built"; exit 1; }
 	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 signoff-outline
 
 level-checks:
@@ -145,8 +163,12 @@ MEMORY_SIGNOFF_6 := 22
 SIGNOFF_JOBS   = $(SIGNOFF_JOBS_$(NAME))
 MEMORY_SIGNOFF = $(MEMORY_SIGNOFF_$(SIGNOFF_JOBS))
 
-# SIGNOFF_ARGS passes options such as --release or --record to the command.
+# SIGNOFF_ARGS passes options such as --release or --record to the
+# command. Its job count is set above, since the claim follows it.
 SIGNOFF_ARGS ?=
+ifneq ($(filter -j%,$(SIGNOFF_ARGS)),)
+$(error SIGNOFF_ARGS must not set -j: a sign-off run's jobs and memory claim are set by level)
+endif
 
 signoff-outline: finish views
 	status=0; \

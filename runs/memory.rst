@@ -26,8 +26,11 @@ of the stage's whole process tree every two seconds while it runs. It appends
 the stage's start, wait, length and peak to ``build/.memory/peaks.txt``, and
 the largest sample of each minute to ``build/.memory/samples/STAGE.txt``. A
 stage that finds the pool empty starts whatever it claims, so no claim can
-block the build. ``MEMORY_POOL`` moves the pool, so that two checkouts on one
-machine share it.
+block the build. A claim holds the process's start time beside its PID, so a
+claim left by a killed gate is dropped even after the PID is reused, and a
+signal to the gate goes on to the stage before the claim is given back.
+``MEMORY_POOL`` moves the pool, so that two checkouts on one machine share it;
+the release run is made with nothing else running on the machine.
 
 2. Where the router holds its memory
 ====================================
@@ -223,18 +226,22 @@ Start       Length      Stage                                           Memory c
 146         6           ECO 1 finish and views                          3 GB
 152         65 to 75    sign-off of both outlines, 3 jobs each, and     20 + 20 GB
                         the own checks
-217 to 227  30          sign-off of ECO 1, 6 jobs                       22 GB
-247 to 257  3           utilization, clock and model checks of ECO 1    3 GB
-250 to 260              end
+217 to 227  30 to 36     sign-off of ECO 1, 6 jobs                       22 GB
+247 to 263  3           utilization, clock and model checks of ECO 1    3 GB
+250 to 266              end
 ==========  ==========  ==============================================  ===============
 
 The own checks of the last step include ``make build-hashes``, which
 compares every netlist and database of the two outlines with release 1.0's
 hashes (``runs/release-1.0.sha256``, written from release 1.0's build by
 ``scripts/build_hashes.py``), so a run whose route or ECO rounds at 14
-threads differ from release 1.0's fails.
+threads differ from release 1.0's fails. A level is signed off only if its
+build step ended without an error, and a stage that fails leaves no database
+behind (``.DELETE_ON_ERROR``), so a failed round is neither signed off nor
+run again by the sign-off step. A dry run of the release rules stops at
+once, since make would run their recursive lines.
 
-The plan comes to about 4 hours 10 minutes to 4 hours 20 minutes. The
+The plan comes to about 4 hours 10 minutes to 4 hours 25 minutes. The
 router's rounds take 2 hours 8 minutes of it, at 14 threads with one core
 left to the stages beside them, and the sign-off runs the last 1 hour 35 to
 1 hour 45 minutes. The base outline's ECO round and the reduced outline's

@@ -101,6 +101,9 @@ def main():
         return status
 
     expected = {}
+    if not os.path.isfile(args.check):
+        print(f"FAIL  {args.check} is missing")
+        return 1
     with open(args.check) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
@@ -108,6 +111,9 @@ def main():
             fields = line.split()
             if len(fields) != 2 or len(fields[0]) != 64:
                 print(f"FAIL  {args.check}:{number}: cannot read '{line.rstrip()}'")
+                return 1
+            if fields[1] in expected:
+                print(f"FAIL  {args.check}:{number}: {fields[1]} is listed twice")
                 return 1
             expected[fields[1]] = fields[0]
 

@@ -15,6 +15,7 @@ timeline and each stage's memory over time can be read afterwards.
 import argparse
 import fcntl
 import os
+import signal
 import subprocess
 import sys
 import time
@@ -22,29 +23,36 @@ import time
 PAGE = os.sysconf("SC_PAGE_SIZE")
 
 
+# A claim holds its process's start time beside the PID, so that a
+# claim left by a killed gate is dropped even once the PID is reused.
+def started(pid):
+    try:
+        with open(f"/proc/{pid}/stat") as handle:
+            return int(handle.read().rsplit(")", 1)[1].split()[19])
+    except (OSError, IndexError, ValueError):
+        return None
+
+
 def load(handle):
     handle.seek(0)
     claims = []
     for line in handle.read().splitlines():
-        pid, gigabytes, name = line.split(maxsplit=2)
-        claims.append((int(pid), float(gigabytes), name))
+        try:
+            pid, start, gigabytes, name = line.split(maxsplit=3)
+            claims.append((int(pid), int(start), float(gigabytes), name))
+        except ValueError:
+            print(f"memory gate: dropped an unreadable claim '{line}'", file=sys.stderr, flush=True)
     return claims
 
 
-def alive(pid):
-    try:
-        os.kill(pid, 0)
-    except ProcessLookupError:
-        return False
-    except PermissionError:
-        return True
-    return True
+def alive(entry):
+    return started(entry[0]) == entry[1]
 
 
 def store(handle, claims):
     handle.seek(0)
     handle.truncate()
-    handle.write("".join(f"{pid} {gigabytes} {name}\n" for pid, gigabytes, name in claims))
+    handle.write("".join(f"{pid} {start} {gigabytes} {name}\n" for pid, start, gigabytes, name in claims))
     handle.flush()
 
 
@@ -53,15 +61,15 @@ def claim(pool, budget, gigabytes, name):
     while True:
         with open(pool, "a+") as handle:
             fcntl.flock(handle, fcntl.LOCK_EX)
-            claims = [entry for entry in load(handle) if alive(entry[0])]
-            held = sum(entry[1] for entry in claims)
+            claims = [entry for entry in load(handle) if alive(entry)]
+            held = sum(entry[2] for entry in claims)
             if held + gigabytes <= budget or not claims:
-                claims.append((os.getpid(), gigabytes, name))
+                claims.append((os.getpid(), started(os.getpid()), gigabytes, name))
                 store(handle, claims)
                 return held
             store(handle, claims)
         if not announced:
-            holders = ", ".join(f"{entry[2]} {entry[1]:g} GB" for entry in claims)
+            holders = ", ".join(f"{entry[3]} {entry[2]:g} GB" for entry in claims)
             print(f"memory gate: {name} waits for {gigabytes:g} GB; held: {holders}", flush=True)
             announced = True
         time.sleep(10)
@@ -70,7 +78,7 @@ def claim(pool, budget, gigabytes, name):
 def release(pool):
     with open(pool, "a+") as handle:
         fcntl.flock(handle, fcntl.LOCK_EX)
-        claims = [entry for entry in load(handle) if entry[0] != os.getpid() and alive(entry[0])]
+        claims = [entry for entry in load(handle) if entry[0] != os.getpid() and alive(entry)]
         store(handle, claims)
 
 
@@ -111,6 +119,19 @@ def main():
 
     pool_dir = os.path.dirname(args.pool) or "."
     os.makedirs(pool_dir, exist_ok=True)
+    # A signal to the gate goes on to the stage, and the claim is given
+    # back once the stage has ended.
+    child = {}
+
+    def forward(number, frame):
+        if "process" in child:
+            child["process"].send_signal(number)
+        else:
+            sys.exit(128 + number)
+
+    for number in (signal.SIGTERM, signal.SIGINT, signal.SIGHUP):
+        signal.signal(number, forward)
+
     asked = time.time()
     others = claim(args.pool, args.budget, args.gb, args.name)
     start = time.time()
@@ -122,6 +143,7 @@ def main():
     peak = 0
     try:
         process = subprocess.Popen(command)
+        child["process"] = process
         interval = 0.1
         minute = 0
         minute_peak = 0

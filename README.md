@@ -106,10 +106,11 @@ lock,design,bench` on ECO 1's patched RTL, the flow through global placement
 of both outlines with the floorplan and scan plan check, `signoff run
 --early` on every level (both outlines at global placement, ECO 1 on its
 patched synthesis), the floorplan check's fault case on both outlines, the
-pin comparisons with their fault cases, and the scan-shift, four-state and
-register-port reset simulations with their fault cases, the last on release
-1.0's RTL and on ECO 1's. CI runs it through `.ci/run`, which took 18
-minutes from a clean clone of commit 5db14ad without HOME on the machine below.
+pin comparisons with their fault cases, the build-hash check's fault case,
+and the scan-shift, four-state and register-port reset simulations with their
+fault cases, the last on release 1.0's RTL and on ECO 1's. CI runs it through
+`.ci/run`, which took 16 minutes from a clean clone of commit a6de2e6 without
+HOME on the machine below.
 
 ## Flow
 
@@ -150,7 +151,7 @@ A route or ECO round never fits beside a sign-off run, so the three levels
 are built first, with the router's rounds taking turns, and then signed off,
 the two outlines side by side at 3 jobs each and ECO 1 at 6 jobs. By the
 stage times measured for [runs/memory.rst](runs/memory.rst), section 6, this
-takes about 4 hours 10 to 20 minutes from a clean checkout. No whole run of this plan has been
+takes about 4 hours 10 to 25 minutes from a clean checkout. No whole run of this plan has been
 made yet.
 
 ## Releases
@@ -166,7 +167,7 @@ made yet.
 clean-checkout `make signoff` of all three levels has run to its end. Under
 the earlier plan, with every round at 8 threads and each level signed off as
 soon as it was built, it would have taken about 6 hours. The plan of
-[runs/memory.rst](runs/memory.rst) is estimated at 4 hours 10 to 20 minutes, and its
+[runs/memory.rst](runs/memory.rst) is estimated at 4 hours 10 to 25 minutes, and its
 clean-checkout run is the next step. ECO 1 is signed off on a build whose
 start is the reduced database of release 1.0's clean-checkout build at
 830581c, whose RTL, constraints and stage scripts are unchanged since; the
