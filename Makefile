@@ -70,10 +70,15 @@ MEMORY_STAGE   := 3
 OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
 
 # The route and ECO rounds run alone in memory, so the router takes 14
-# threads. The route, ECO and ECO 1 stages give the same databases at
-# 14 threads as at 8 (runs/memory.rst, section 3).
-ROUTE_THREADS  := 14
-OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
+# threads where its stage gave release 1.0's database byte for byte at
+# 14 threads as at 8. The reduced outline's route did not, and keeps 8
+# (runs/memory.rst, section 3).
+ROUTE_THREADS_route_tfoe            := 14
+ROUTE_THREADS_route_tfoe_reduced    := 8
+ROUTE_THREADS_eco_tfoe              := 14
+ROUTE_THREADS_eco_tfoe_reduced      := 14
+ROUTE_THREADS_eco_tfoe_reduced_eco1 := 14
+OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS_$(1)_$(NAME))
 OPENROAD      = $(MEMORY_GATE) --gb $(MEMORY_STAGE) --name $(NAME)-$(notdir $@) -- $(OPENROAD_RUN)
 
 # The placed layout picture is drawn without a display.

@@ -30,7 +30,7 @@ $(eval $(call inputs,route,flow/scripts/route.tcl $(STAGE_TCL) constraints/func.
 $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.sha256
 	mkdir -p $(BUILD)/route
 	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name route-$(NAME) -- \
-	  $(OPENROAD_ROUTE) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	  $(call OPENROAD_ROUTE,route) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 # --------------------------------------------------------------
 # ECO
@@ -42,7 +42,7 @@ eco: $(BUILD)/eco/tfoe_eco.odb
 
 $(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(OUTLINE)) $(STAGE_TCL) constraints/func.sdc))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256
-	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(OPENROAD_ROUTE)
+	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(call OPENROAD_ROUTE,eco)
 endif
 
 # --------------------------------------------------------------

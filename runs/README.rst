@@ -65,7 +65,7 @@ signoff-2.rst, clean-1.rst, base-1.rst, signoff-5.rst, reduced-1.rst and
 signoff-6.rst, release-1.0.rst, eco1-1.rst (with signoff-7) and eco1-2.rst
 (with signoff-8 and signoff-9). The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
-eco-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.
+route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.
 release-1.0.sha256 and eco1-2.sha256 hold the hashes of those builds'
 netlists and databases. Runs
 base-1 and signoff-5 rebuilt and signed off the base outline with the reg_ack

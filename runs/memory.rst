@@ -114,10 +114,27 @@ for byte, and its SPEF differs only in the ``*DATE`` line. It took 19.6
 minutes against 23.3, with a gate sample of 30.5 GB (router's own peak 31.3
 GB).
 
-The route and ECO stages of both outlines and ECO 1's round therefore run at
-14 threads (``ROUTE_THREADS``). The base outline's ECO round and the reduced
-outline's route were not run at 14 threads here, so the clean-checkout run
-has to show by hash that their databases equal release 1.0's.
+Run route-red-t14 ran the reduced outline's route stage at 14 threads in the
+same way. Its guides, routed DEF, SPEF (but for ``*DATE``) and reports equal
+release 1.0's, and every iteration left release 1.0's violation count
+(19,820, 2,340, 1,389, 43, 1, 1, 0). Its global-route and routed databases,
+however, are 44 and 28 bytes shorter than release 1.0's: one list of 274
+entries in the database, which the DEF does not carry, holds 273. The stage
+took 37 minutes and the gate sampled 29.7 GB. Whether the same stage repeats
+release 1.0's database at 8 threads was not run here. Release 1.0's two
+outlines were never compared database by database beyond the clock tree
+(``runs/release-1.0.rst``, section 5), so the clean-checkout run is the first
+to show it.
+
+Run eco-base-t14 ran the base outline's ECO stage at 14 threads on release
+1.0's routed database. Its database and reports equal release 1.0's byte for
+byte, and its SPEF differs only in the ``*DATE`` line (violations 203, 104,
+104, 0). It took 28.5 minutes against 31 to 34, with a gate sample of 30.0
+GB.
+
+The router therefore takes 14 threads in the stages that gave release 1.0's
+databases byte for byte at 14 threads, and the reduced outline's route keeps
+8 (``ROUTE_THREADS_STAGE_LEVEL`` in the Makefile).
 
 4. Sign-off run at fewer jobs
 =============================
@@ -159,8 +176,8 @@ machine's 47 GB. Two sign-off runs of 3 jobs fit the pool together.
 
 The gate's record of the measurement runs, as ``scripts/gate_timeline.py``
 prints it, is given below. Times are UTC on 2026-12-22. The claims were set
-by hand for these runs, and the three runs at 14 threads used a budget of 46
-GB, watched by a script that would have stopped them before the machine ran
+by hand for these runs, and the first three runs at 14 threads used a budget
+of 46 GB, watched by a script that would have stopped them before the machine ran
 out of memory.
 
 =======================  ========  ======  ======  ======  =====  =======  ======  ====
@@ -172,6 +189,8 @@ meas-signoff-reduced-j2  03:13:57  74      0.0     104.4   12 GB  18.8 GB  28 GB
 meas-route-base-t14      04:19:18  139     0.0     34.2    34 GB  29.3 GB  12 GB   0
 meas-eco-reduced-t14     04:53:37  174     0.0     20.1    34 GB  30.2 GB  12 GB   0
 meas-eco1-t14            05:13:49  194     0.0     19.6    34 GB  30.5 GB  0 GB    0
+meas-route-reduced-t14   05:50:11  230     0.0     36.9    32 GB  29.7 GB  0 GB    0
+meas-eco-base-t14        06:27:07  267     0.0     28.5    32 GB  30.0 GB  0 GB    0
 =======================  ========  ======  ======  ======  =====  =======  ======  ====
 
 5. Claims
@@ -189,8 +208,12 @@ run since the gate was added.
 ==========================================  ===============================  =========
 Stage                                       Gate samples                     Claim
 ==========================================  ===============================  =========
-route stage, 14 threads                     29.3 GB (route-t14)              32 GB
-ECO round of release 1.0, 14 threads        30.2 GB (eco-t14)                32 GB
+route stage, 14 threads                     29.3, 29.7 GB (route-t14,        32 GB
+                                            route-red-t14)
+route stage, 8 threads                      none; router's peaks 28.1 and    32 GB
+                                            28.2 GB (release 1.0)
+ECO round of release 1.0, 14 threads        30.2, 30.0 GB (eco-t14,          32 GB
+                                            eco-base-t14)
 ECO 1 round, 14 threads                     30.5 GB (eco1-t14)               32 GB
 sign-off run, 3 jobs                        19.0, 18.8 GB                    20 GB
 sign-off run, 6 jobs                        19.5, 20.4, 21.3, 21.4 GB        22 GB
@@ -216,19 +239,19 @@ Start       Length      Stage                                           Memory c
 0           6           synthesis, scan; ECO 1's synthesis beside       3 + 3 GB
 6           11          floorplan, placement, clock tree of both        3 + 3 GB
                         outlines side by side
-17          34          route, base outline                             32 GB
-51          34          route, reduced outline                          32 GB
-85          20          ECO round, base outline                         32 GB
-105         20          ECO round, reduced outline; base finish and     32 + 3 GB
+17          34          route, base outline, 14 threads                 32 GB
+51          62          route, reduced outline, 8 threads               32 GB
+113         29          ECO round, base outline                         32 GB
+142         20          ECO round, reduced outline; base finish and     32 + 3 GB
                         views beside it
-125         1           finish, reduced outline                         3 GB
-126         20          ECO 1 round; reduced views beside it            32 + 3 GB
-146         6           ECO 1 finish and views                          3 GB
-152         65 to 75    sign-off of both outlines, 3 jobs each, and     20 + 20 GB
+162         1           finish, reduced outline                         3 GB
+163         20          ECO 1 round; reduced views beside it            32 + 3 GB
+183         6           ECO 1 finish and views                          3 GB
+189         65 to 75    sign-off of both outlines, 3 jobs each, and     20 + 20 GB
                         the own checks
-217 to 227  30 to 36     sign-off of ECO 1, 6 jobs                       22 GB
-247 to 263  3           utilization, clock and model checks of ECO 1    3 GB
-250 to 266              end
+254 to 264  30 to 36    sign-off of ECO 1, 6 jobs                       22 GB
+284 to 300  3           utilization, clock and model checks of ECO 1    3 GB
+287 to 303              end
 ==========  ==========  ==============================================  ===============
 
 The own checks of the last step include ``make build-hashes``, which
@@ -241,13 +264,13 @@ behind (``.DELETE_ON_ERROR``), so a failed round is neither signed off nor
 run again by the sign-off step. A dry run of the release rules stops at
 once, since make would run their recursive lines.
 
-The plan comes to about 4 hours 10 minutes to 4 hours 25 minutes. The
-router's rounds take 2 hours 8 minutes of it, at 14 threads with one core
-left to the stages beside them, and the sign-off runs the last 1 hour 35 to
-1 hour 45 minutes. The base outline's ECO round and the reduced outline's
-route are taken at the lengths measured on the other outline, and the two
-sign-off runs of 3 jobs side by side at the length of one beside a route of
-4 threads. The round order that the gate gives may differ from the table's,
+The plan comes to about 4 hours 50 minutes to 5 hours 5 minutes, against the
+target of about 4 hours 30 minutes, mostly because the reduced outline's
+route keeps 8 threads. The router's rounds take 2 hours 46 minutes of it,
+and the sign-off runs the last 1 hour 35 to 1 hour 50 minutes. The two
+sign-off runs
+of 3 jobs side by side are taken at the length of one beside a route of 4
+threads. The round order that the gate gives may differ from the table's,
 which does not change the sum. Only the clean-checkout run will show the
 length.
 

@@ -144,14 +144,14 @@ scripts or constraints changes, so touching a file rebuilds nothing.
 `make signoff` needs a machine of 15 cores and 47 GB, and a release is built
 with `make signoff SIGNOFF_ARGS=--release`. Each stage claims its peak
 memory, as the gate sampled it, from a pool of 40 GB (`MEMORY_BUDGET_GB`) and
-waits until the pool has room: 32 GB for a route or ECO round at 14 threads
-(sampled up to 30.5 GB), 20 GB for a sign-off run of 3 jobs and 22 GB for one
+waits until the pool has room: 32 GB for a route or ECO round (sampled up to
+30.5 GB at 14 threads), 20 GB for a sign-off run of 3 jobs and 22 GB for one
 of 6 jobs (19.0 and 21.4 GB), and 3 GB for any other stage (at most 2.2 GB).
 A route or ECO round never fits beside a sign-off run, so the three levels
 are built first, with the router's rounds taking turns, and then signed off,
 the two outlines side by side at 3 jobs each and ECO 1 at 6 jobs. By the
 stage times measured for [runs/memory.rst](runs/memory.rst), section 6, this
-takes about 4 hours 10 to 25 minutes from a clean checkout. No whole run of this plan has been
+takes about 4 hours 50 minutes to 5 hours 5 minutes from a clean checkout. No whole run of this plan has been
 made yet.
 
 ## Releases
@@ -167,13 +167,14 @@ made yet.
 clean-checkout `make signoff` of all three levels has run to its end. Under
 the earlier plan, with every round at 8 threads and each level signed off as
 soon as it was built, it would have taken about 6 hours. The plan of
-[runs/memory.rst](runs/memory.rst) is estimated at 4 hours 10 to 25 minutes, and its
+[runs/memory.rst](runs/memory.rst) is estimated at 4 hours 50 minutes to 5 hours 5 minutes, and its
 clean-checkout run is the next step. ECO 1 is signed off on a build whose
 start is the reduced database of release 1.0's clean-checkout build at
 830581c, whose RTL, constraints and stage scripts are unchanged since; the
-make rules around them now claim memory, and the router's rounds run at 14
-threads, which gave release 1.0's route database byte for byte on the base
-outline.
+make rules around them now claim memory, and the router takes 14 threads in
+the stages that gave release 1.0's databases byte for byte at 14 threads. The
+reduced outline's route did not (a 274-entry list in its database held 273,
+with the DEF equal) and keeps 8 threads.
 
 Finding L7, a register request executed after `reg_rst_n` falls, is closed
 on ECO 1; the two outlines of release 1.0 keep it, as the interface
