@@ -109,7 +109,7 @@ patched synthesis), the floorplan check's fault case on both outlines, the
 pin comparisons with their fault cases, the build-hash check's fault case,
 and the scan-shift, four-state and register-port reset simulations with their
 fault cases, the last on release 1.0's RTL and on ECO 1's. CI runs it through
-`.ci/run`, which took 16 minutes from a clean clone of commit a6de2e6 without
+`.ci/run`, which took 21 minutes from a clean clone of commit adf71de without
 HOME on the machine below.
 
 ## Flow
