@@ -56,6 +56,9 @@ signoff-7    ECO 1               sign-off fail    +20.0      0         +9.1     
 eco1-2       ECO 1               ECO              +20.5      0         +9.5       -         0      10,666
 signoff-8    ECO 1               sign-off fail    +19.9      0         +9.1       -         0      10,666
 signoff-9    ECO 1               sign-off         +19.9      0         +9.1       -         0      10,666
+release-1.1  base outline        sign-off         +40.6      0         +9.9       0         0      10,649
+release-1.1  reduced outline     sign-off         +20.2      0         +9.0       0         0      10,666
+release-1.1  ECO 1               sign-off         +19.9      0         +9.1       -         0      10,666
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -63,7 +66,8 @@ floorplan-0.rst, synth-1.rst, synth-2.rst, place-2.rst, place-3.rst,
 place-4.rst, the clock tree, route and ECO runs, signoff-1.rst,
 signoff-2.rst, clean-1.rst, base-1.rst, signoff-5.rst, reduced-1.rst and
 signoff-6.rst, release-1.0.rst, eco1-1.rst (with signoff-7) and eco1-2.rst
-(with signoff-8 and signoff-9). The memory plan and schedule of ``make
+(with signoff-8 and signoff-9), and release-1.1.rst, the clean-checkout
+``make signoff`` of the three levels at commit 4eedf73. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
 route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.
 release-1.0.sha256 and eco1-2.sha256 hold the hashes of those builds'

@@ -271,8 +271,10 @@ and the sign-off runs the last 1 hour 35 to 1 hour 50 minutes. The two
 sign-off runs
 of 3 jobs side by side are taken at the length of one beside a route of 4
 threads. The round order that the gate gives may differ from the table's,
-which does not change the sum. Only the clean-checkout run will show the
-length.
+which does not change the sum. Release 1.1's clean-checkout run of this
+plan took 4 hours 29 minutes, with ECO 1's sign-off run before the two
+outlines' and those two runs taking 57 minutes side by side; its gate
+timeline is in ``release-1.1.rst``, section 2.
 
 7. Earlier clean-checkout run
 =============================

@@ -28,12 +28,13 @@ request sampled after `reg_rst_n` falls is executed (doc/interface.rst,
 section 1.3). The base outline stays at release 1.0.
 
 The table gives each target of the specification against the measurement of
-release 1.0, a clean-checkout `make signoff` of both outlines at commit
-830581c ([runs/release-1.0.rst](runs/release-1.0.rst)), and for ECO 1 the
-measurement of run eco1-2 (commit 0e4836f), which started from release 1.0's
-reduced database, and of its sign-off run signoff-9 with the targets of commit
-a8cceba ([runs/eco1-2.rst](runs/eco1-2.rst)). Sign-off figures are the sign-off
-command's, and the others come from the project's own checks in the same run.
+release 1.1, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of the
+three levels at commit 4eedf73 ([runs/release-1.1.rst](runs/release-1.1.rst)).
+Its figures for the two outlines equal release 1.0's, and the two outlines'
+netlists and databases equal release 1.0's byte for byte; ECO 1's equal those
+of run eco1-2 and its sign-off run signoff-9 ([runs/eco1-2.rst](runs/eco1-2.rst)).
+Sign-off figures are the sign-off command's, and the others come from the
+project's own checks in the same run.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` |
 |---|---|---|---|---|
@@ -61,7 +62,7 @@ restated for run eco1-2, whose new flop keeps the old register's name, as
 [runs/eco1-2.rst](runs/eco1-2.rst) explains; the nets target is the one set
 before run eco1-1.
 
-| ECO 1 target | Limit | Run eco1-2 |
+| ECO 1 target | Limit | Release 1.1 |
 |---|---|---|
 | Cells added (AO22 and inverter of the scan mux, tie) | at most 3 | 3 |
 | Cells removed | none | 0 |
@@ -149,32 +150,29 @@ waits until the pool has room: 32 GB for a route or ECO round (sampled up to
 of 6 jobs (19.0 and 21.4 GB), and 3 GB for any other stage (at most 2.2 GB).
 A route or ECO round never fits beside a sign-off run, so the three levels
 are built first, with the router's rounds taking turns, and then signed off,
-the two outlines side by side at 3 jobs each and ECO 1 at 6 jobs. By the
-stage times measured for [runs/memory.rst](runs/memory.rst), section 6, this
-takes about 4 hours 50 minutes to 5 hours 5 minutes from a clean checkout. No whole run of this plan has been
-made yet.
+the two outlines side by side at 3 jobs each and ECO 1 at 6 jobs. Release 1.1's
+clean-checkout run of this plan took 4 hours 29 minutes on a machine of 15
+cores and 47 GB ([runs/release-1.1.rst](runs/release-1.1.rst), with the
+gate's timeline); the plan in [runs/memory.rst](runs/memory.rst), section 6,
+had estimated 4 hours 50 minutes to 5 hours 5 minutes.
 
 ## Releases
 
 | Release | Commit | Date | Result |
 |---|---|---|---|
 | 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
-| 1.1 | not released | - | ECO 1 on the reduced outline. Its level passes `signoff run --release` (run signoff-9, [runs/eco1-2.rst](runs/eco1-2.rst)) on a build that starts from release 1.0's clean-checkout database; no clean-checkout `make signoff` of the three levels has run to its end yet |
+| 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
 
 ## Open items
 
-`signoff/pending` holds no row. Release 1.1 is not recorded, because no
-clean-checkout `make signoff` of all three levels has run to its end. Under
-the earlier plan, with every round at 8 threads and each level signed off as
-soon as it was built, it would have taken about 6 hours. The plan of
-[runs/memory.rst](runs/memory.rst) is estimated at 4 hours 50 minutes to 5 hours 5 minutes, and its
-clean-checkout run is the next step. ECO 1 is signed off on a build whose
-start is the reduced database of release 1.0's clean-checkout build at
-830581c, whose RTL, constraints and stage scripts are unchanged since; the
-make rules around them now claim memory, and the router takes 14 threads in
-the stages that gave release 1.0's databases byte for byte at 14 threads. The
-reduced outline's route did not (a 274-entry list in its database held 273,
-with the DEF equal) and keeps 8 threads.
+`signoff/pending` holds no row. The router takes 14 threads in the stages
+that gave release 1.0's databases byte for byte at 14 threads; the reduced
+outline's route did not (a 274-entry list in its database held 273, with the
+DEF equal) and keeps 8 threads. `make build-hashes-eco1` fails on release
+1.1's build: the text netlist of ECO 1's synthesis differs from run eco1-2's
+in the paths of its `src` attributes alone, since eco1-2 was built in another
+folder, while every database of ECO 1 is equal (section 3 of
+[runs/release-1.1.rst](runs/release-1.1.rst)).
 
 Finding L7, a register request executed after `reg_rst_n` falls, is closed
 on ECO 1; the two outlines of release 1.0 keep it, as the interface
