@@ -49,6 +49,37 @@ else ifneq ($(ECO),)
 $(error ECO is empty or eco1)
 endif
 
+# GRADE=fast selects the 1228.8 MHz speed grade: the reduced outline
+# with ECO 1's logic and a patch of its own, synthesized, scan-inserted
+# and built in its own folder (flow/fast.mk).
+GRADE ?=
+SCAN_DB      := $(BASE)/scan/tfoe_scan.odb
+SDC_PREFIX   :=
+PLACED_SDC   :=
+REROUTE_SEED := $(OUTLINE)
+ifeq ($(GRADE),fast)
+ifneq ($(OUTLINE)$(ECO),reduced)
+$(error the speed grade is built on the reduced outline, without ECO)
+endif
+GRADE_BUILD  ?= build/tfoe_fast
+BUILD        := $(GRADE_BUILD)
+NAME         := tfoe_fast
+SCAN_DB      := $(BUILD)/scan/tfoe_scan.odb
+SDC_PREFIX   := constraints/tfoe_fast.sdc
+PLACED_SDC   := constraints/tfoe_fast_placed.sdc
+REROUTE_SEED := fast
+PORT_SPREAD_LIMIT := 40.7
+PORT_GROUP_TARGET := 25.0
+export PORT_SPREAD_LIMIT PORT_GROUP_TARGET
+else ifneq ($(GRADE),)
+$(error GRADE is empty or fast)
+endif
+
+# The grade's file sets the core period ahead of each mode's SDC. The
+# placed file models the clock tree's SRAM lead while clocks are ideal.
+FUNC_SDC := $(SDC_PREFIX) constraints/func.sdc $(PLACED_SDC)
+export SCAN_DB SDC_PREFIX PLACED_SDC REROUTE_SEED
+
 # Die side in um, set by the 50% rule on the scan netlist.
 W ?= 207.36
 export W
@@ -78,6 +109,8 @@ ROUTE_THREADS_route_tfoe_reduced    := 8
 ROUTE_THREADS_eco_tfoe              := 14
 ROUTE_THREADS_eco_tfoe_reduced      := 14
 ROUTE_THREADS_eco_tfoe_reduced_eco1 := 14
+ROUTE_THREADS_route_tfoe_fast       := 8
+ROUTE_THREADS_eco_tfoe_fast         := 8
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS_$(1)_$(NAME))
 OPENROAD      = $(MEMORY_GATE) --gb $(MEMORY_STAGE) --name $(NAME)-$(notdir $@) -- $(OPENROAD_RUN)
 
@@ -104,7 +137,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
         check-floorplan check-floorplan-fault density-map test test-function test-early \
         test-checks test-eco1 ci-flow-base ci-flow-reduced early-base early-reduced early-eco1 scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
         pin-compare pin-compare-fault pin-compare-eco1 pin-compare-eco1-fault \
-        build-hashes build-hashes-eco1 build-hashes-fault
+        build-hashes build-hashes-eco1 build-hashes-fault \
+        build-hashes-eco1-synth build-hashes-eco1-fault
 
 # --------------------------------------------------------------
 # Synthesis
@@ -122,7 +156,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         LOG_DIR=$(BASE)/synth/logs \
         REPORTS_DIR=$(BASE)/synth/reports \
         OBJECTS_DIR=$(BASE)/synth/objects \
-        DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+        DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+        ABC_CLOCK_PERIOD_IN_PS=904.2
 
 synth: $(BASE)/synth/1_synth.odb
 
@@ -151,7 +186,7 @@ $(BASE)/scan/tfoe_scan.odb: $(BASE)/synth/1_synth.odb $(BASE)/inputs/scan.sha256
 floorplan: $(BUILD)/floorplan/tfoe_floorplan.odb
 
 $(eval $(call inputs,floorplan,flow/scripts/floorplan.tcl $(STAGE_TCL)))
-$(BUILD)/floorplan/tfoe_floorplan.odb: $(BASE)/scan/tfoe_scan.odb $(BUILD)/inputs/floorplan.sha256 \
+$(BUILD)/floorplan/tfoe_floorplan.odb: $(SCAN_DB) $(BUILD)/inputs/floorplan.sha256 \
                                        $(BUILD)/floorplan/side
 	mkdir -p $(BUILD)/floorplan
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -168,14 +203,14 @@ $(BUILD)/floorplan/side: FORCE
 
 global-place: $(BUILD)/place/tfoe_global.odb
 
-$(eval $(call inputs,global_place,flow/scripts/global_place.tcl $(STAGE_TCL) constraints/func.sdc))
+$(eval $(call inputs,global_place,flow/scripts/global_place.tcl $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/place/tfoe_global.odb: $(BUILD)/floorplan/tfoe_floorplan.odb $(BUILD)/inputs/global_place.sha256
 	mkdir -p $(BUILD)/place
 	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(BUILD)/place/global_place.log
 
 place: $(BUILD)/place/tfoe_place.odb
 
-$(eval $(call inputs,place,flow/scripts/place.tcl flow/scripts/layout_image.tcl $(STAGE_TCL) constraints/func.sdc))
+$(eval $(call inputs,place,flow/scripts/place.tcl flow/scripts/layout_image.tcl $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/place/tfoe_place.odb: $(BUILD)/place/tfoe_global.odb $(BUILD)/inputs/place.sha256
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/place/place.log
 
@@ -290,6 +325,29 @@ build-hashes:
 build-hashes-eco1:
 	python3 scripts/build_hashes.py --levels tfoe_reduced_eco1 --check runs/eco1-2.sha256
 
+# ECO 1's synthesis alone, which CI builds: its netlists must not
+# depend on where the checkout or its build folder lie.
+ECO1_SYNTH_FILES := $(addprefix tfoe_reduced_eco1/synth/,1_synth.v 1_synth.odb flat.v)
+
+build-hashes-eco1-synth:
+	python3 scripts/build_hashes.py --files $(ECO1_SYNTH_FILES) --check runs/eco1-2.sha256
+
+# ECO 1's netlist with its src paths through a build link elsewhere, as
+# before they were written under build/, must fail on that file alone.
+HASH_FAULT_ECO1 := build/checks/hashes/fault_eco1
+
+build-hashes-eco1-fault:
+	rm -rf $(HASH_FAULT_ECO1)
+	mkdir -p $(HASH_FAULT_ECO1)/root/tfoe_reduced_eco1/synth
+	cp build/tfoe_reduced_eco1/synth/1_synth.odb $(HASH_FAULT_ECO1)/root/tfoe_reduced_eco1/synth/
+	sed 's|"build/tfoe_reduced_eco1/|"../../var/cache/elsewhere/build/tfoe_reduced_eco1/|g' \
+	  build/tfoe_reduced_eco1/synth/1_synth.v > $(HASH_FAULT_ECO1)/root/tfoe_reduced_eco1/synth/1_synth.v
+	! python3 scripts/build_hashes.py --root $(HASH_FAULT_ECO1)/root \
+	  --files tfoe_reduced_eco1/synth/1_synth.v tfoe_reduced_eco1/synth/1_synth.odb \
+	  --check runs/eco1-2.sha256 | tee $(HASH_FAULT_ECO1)/check.log
+	grep -q "^FAIL  tfoe_reduced_eco1/synth/1_synth.v: differs" $(HASH_FAULT_ECO1)/check.log
+	grep -q "^PASS  tfoe_reduced_eco1/synth/1_synth.odb" $(HASH_FAULT_ECO1)/check.log
+
 # Two files listed, one of them then changed: the check must fail on
 # that one and pass the other.
 HASH_FAULT := build/checks/hashes/fault
@@ -351,10 +409,12 @@ early-eco1:
 test-checks: ci-flow
 	$(MAKE) four-state four-state-fault reg-reset reg-reset-fault scan-shift scan-shift-fault check-floorplan-fault pin-compare pin-compare-fault
 	$(MAKE) OUTLINE=reduced check-floorplan-fault
-	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1 pin-compare-eco1-fault build-hashes-fault
+	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1 pin-compare-eco1-fault build-hashes-fault \
+	  build-hashes-eco1-synth build-hashes-eco1-fault
 
 -include flow/stages.mk
 -include flow/views.mk
 -include flow/eco1.mk
+-include flow/fast.mk
 
 FORCE:

@@ -4,11 +4,17 @@
 
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 
+# The core period is 904.2 ps. A speed grade sets its own in a file
+# read ahead of this one.
+if {![info exists core_period]} {
+  set core_period 904.2
+}
+
 # --------------------------------------------------------------
 # core_clk
 # --------------------------------------------------------------
 
-create_clock -name core_clk -period 904.2 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -129,12 +135,12 @@ set_output_delay {*}$register_outside -min 0   [get_ports {scan_out[15]}]
 # Every path between the clocks ends on a two-flop synchronizer or on
 # a register that is read only after a synchronized handshake, so its
 # delay is bounded to one core period and hold is not checked.
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # The reply side, from the core hold registers back to reg_clk, is
 # bounded the same way.
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # --------------------------------------------------------------
@@ -143,7 +149,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # The reset pins are asynchronous. They are bounded to one core period
 # into the reset synchronizers, and hold does not apply to them.
-set_max_delay 904.2 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # reg_ack falls with reg_rst_n through the port gate. The pin is
@@ -155,4 +161,4 @@ set_max_delay 4069.0 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_
 # synchronizer, so the timer's clear arcs are turned on to see that
 # path, and it is bounded like the pin.
 set ::sta_preset_clear_arcs_enabled 1
-set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {est_ready rpt_valid}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {est_ready rpt_valid}]

@@ -4,6 +4,12 @@
 
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 
+# The crossings keep one functional core period, 904.2 ps unless a
+# speed grade's file read ahead of this one sets its own.
+if {![info exists core_period]} {
+  set core_period 904.2
+}
+
 # --------------------------------------------------------------
 # core_clk
 # --------------------------------------------------------------
@@ -103,11 +109,11 @@ set_output_delay {*}$register_outside -min 0    $register_outputs
 
 # No chain crosses between the clocks, and the functional crossings
 # keep the bound of functional mode.
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # Reply side, the same bound
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # --------------------------------------------------------------

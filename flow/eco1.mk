@@ -39,6 +39,13 @@ $(ECO1_SOURCE)/design.json: $(ECO1_BUILD)/inputs/eco1_source.sha256
 
 eco1-synth: $(ECO1_SYNTH)/flat.v
 
+# Yosys writes each source path into the netlist's src attributes
+# relative to the checkout after following the build link, so a copy
+# under build/ would carry the link's target. The paths are written back
+# under build/, so that the netlist does not depend on where the build
+# folder lies.
+SRC_PATHS = sed -i "s|\"$$(realpath --relative-to=. $$(readlink -f build))/|\"build/|g"
+
 ECO1_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=flow/config.mk \
              NUM_CORES=$(NUM_CORES) \
@@ -47,7 +54,8 @@ ECO1_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              LOG_DIR=$(ECO1_SYNTH)/logs \
              REPORTS_DIR=$(ECO1_SYNTH)/reports \
              OBJECTS_DIR=$(ECO1_SYNTH)/objects \
-             DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+             DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+             ABC_CLOCK_PERIOD_IN_PS=904.2
 
 $(eval $(call inputs,eco1_synth,flow/config.mk,$(ECO1_BUILD)))
 $(ECO1_SYNTH)/1_synth.odb: $(ECO1_SOURCE)/design.json $(ECO1_BUILD)/inputs/eco1_synth.sha256
@@ -55,6 +63,7 @@ $(ECO1_SYNTH)/1_synth.odb: $(ECO1_SOURCE)/design.json $(ECO1_BUILD)/inputs/eco1_
 	TMPDIR=/tmp $(ECO1_ORFS) \
 	  VERILOG_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1_SOURCE)/design.json'))['files']))")" synth
 	cp $(ECO1_SYNTH)/1_2_yosys.v $(ECO1_SYNTH)/1_synth.v
+	$(SRC_PATHS) $(ECO1_SYNTH)/1_synth.v
 
 # The patch script reads both netlists flat, with the names that the
 # flow's own linking gives.
@@ -90,7 +99,7 @@ $(BUILD)/eco/patch.tcl: $(BUILD)/eco/patch.stamp ;
 
 eco: $(BUILD)/eco/tfoe_eco.odb
 
-$(eval $(call inputs,eco1,flow/scripts/eco1.tcl $(STAGE_TCL) constraints/func.sdc))
+$(eval $(call inputs,eco1,flow/scripts/eco1.tcl $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/eco/patch.tcl $(ECO1_START)/final.odb $(BUILD)/inputs/eco1.sha256
 	ECO_START=$(ECO1_START)/final.odb $(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- \
 	  $(call OPENROAD_ROUTE,eco) flow/scripts/eco1.tcl 2>&1 | tee $(BUILD)/eco/eco1.log

@@ -15,7 +15,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 cts: $(BUILD)/cts/tfoe_cts.odb
 
-$(eval $(call inputs,cts,flow/scripts/cts.tcl $(STAGE_TCL) constraints/func.sdc))
+$(eval $(call inputs,cts,flow/scripts/cts.tcl $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb $(BUILD)/inputs/cts.sha256
 	mkdir -p $(BUILD)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
@@ -26,7 +26,7 @@ $(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb $(BUILD)/inputs/cts.sha
 
 route: $(BUILD)/route/tfoe_route.odb
 
-$(eval $(call inputs,route,flow/scripts/route.tcl $(STAGE_TCL) constraints/func.sdc))
+$(eval $(call inputs,route,flow/scripts/route.tcl $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.sha256
 	mkdir -p $(BUILD)/route
 	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name route-$(NAME) -- \
@@ -40,7 +40,7 @@ $(BUILD)/route/tfoe_route.odb: $(BUILD)/cts/tfoe_cts.odb $(BUILD)/inputs/route.s
 ifeq ($(ECO),)
 eco: $(BUILD)/eco/tfoe_eco.odb
 
-$(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(OUTLINE)) $(STAGE_TCL) constraints/func.sdc))
+$(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(REROUTE_SEED)) $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256
 	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(call OPENROAD_ROUTE,eco)
 endif
@@ -158,6 +158,7 @@ level-checks:
 SIGNOFF_JOBS_tfoe              := 3
 SIGNOFF_JOBS_tfoe_reduced      := 3
 SIGNOFF_JOBS_tfoe_reduced_eco1 := 6
+SIGNOFF_JOBS_tfoe_fast         := 6
 MEMORY_SIGNOFF_3 := 20
 MEMORY_SIGNOFF_6 := 22
 SIGNOFF_JOBS   = $(SIGNOFF_JOBS_$(NAME))

@@ -14,7 +14,7 @@ VIEW_SESSION  = VIEW_NAME=$(NAME) $(OPENROAD) flow/scripts/views.tcl
 views: $(VIEWS)/$(NAME).gds $(VIEWS)/$(NAME).v $(VIEWS)/$(NAME).lef $(VIEWS)/$(NAME).pins \
        $(VIEWS)/$(NAME)_rcmax.spef $(VIEWS)/$(NAME)_rcmin.spef $(VIEW_LIBS) $(VIEW_SDCS)
 
-$(eval $(call inputs,views,flow/scripts/views.tcl flow/scripts/libraries.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call inputs,views,flow/scripts/views.tcl flow/scripts/libraries.tcl $(SDC_PREFIX) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call inputs,pins,scripts/pin_list.tcl))
 
 # --------------------------------------------------------------

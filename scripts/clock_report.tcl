@@ -22,6 +22,9 @@ source $platform_dir/setRC.tcl
 
 # The SDC propagates the clocks only once the tree is built.
 set clock_tree_built 1
+if {[info exists ::env(SDC_PREFIX)]} {
+  foreach file $::env(SDC_PREFIX) { read_sdc $file }
+}
 read_sdc constraints/func.sdc
 
 # Extracted wires when a SPEF is given, else placement estimates
@@ -97,7 +100,9 @@ set sides {
   north {rpt_ready}                         {rpt_valid rpt_data[*]}
 }
 
+# 5% of the core period, given by the speed grade where it differs
 set limit 45.0
+if {[info exists ::env(PORT_SPREAD_LIMIT)]} { set limit $::env(PORT_SPREAD_LIMIT) }
 set core_arrivals [dict get $arrivals core_clk]
 set mean [dict get $means core_clk]
 set failures 0

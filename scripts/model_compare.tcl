@@ -22,9 +22,14 @@ proc fail {message} {
 # model offers, and without the driving cell, which the model leaves
 # out. The model side drops the derates, which would otherwise apply
 # to the model's own arcs.
-set handle [open constraints/func.sdc]
-set constraints [read $handle]
-close $handle
+set constraints ""
+set sdc_files constraints/func.sdc
+if {[info exists ::env(SDC_PREFIX)]} { set sdc_files [concat $::env(SDC_PREFIX) $sdc_files] }
+foreach file $sdc_files {
+  set handle [open $file]
+  append constraints [read $handle]
+  close $handle
+}
 regsub -all -line {^set_driving_cell .*$} $constraints "" constraints
 regsub -all {\[at_mean_arrival (\w+)\]} $constraints {[list -clock \1]} constraints
 if {$side eq "model"} {

@@ -2,7 +2,7 @@
 # tfoe.toml : sign-off configuration of the base outline
 # ==============================================================
 
-include  = ["signoff/tfoe.limits.toml", "signoff/tfoe_common.toml"]
+include  = ["signoff/tfoe.limits.toml", "signoff/tfoe_common.toml", "signoff/tfoe_modes.toml"]
 design   = "design.json"
 patience = 4
 

@@ -1,18 +1,6 @@
 # ==============================================================
-# tfoe_common.toml : modes, ports and lists of both outlines
+# tfoe_common.toml : ports and lists of every level
 # ==============================================================
-
-# --------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # --------------------------------------------------------------
 # Scan

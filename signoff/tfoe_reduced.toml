@@ -2,7 +2,7 @@
 # tfoe_reduced.toml : sign-off configuration of the reduced outline
 # ==============================================================
 
-include  = ["signoff/tfoe_reduced.limits.toml", "signoff/tfoe_common.toml"]
+include  = ["signoff/tfoe_reduced.limits.toml", "signoff/tfoe_common.toml", "signoff/tfoe_modes.toml"]
 design   = "design.json"
 patience = 4
 

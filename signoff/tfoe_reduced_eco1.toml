@@ -2,7 +2,7 @@
 # tfoe_reduced_eco1.toml : sign-off configuration of ECO 1
 # ==============================================================
 
-include  = ["signoff/tfoe_reduced_eco1.limits.toml", "signoff/tfoe_common.toml"]
+include  = ["signoff/tfoe_reduced_eco1.limits.toml", "signoff/tfoe_common.toml", "signoff/tfoe_modes.toml"]
 design   = "build/tfoe_reduced_eco1/source/design.json"
 patience = 4
 

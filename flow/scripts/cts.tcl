@@ -277,6 +277,132 @@ for {set stage 0} {$stage < 2} {incr stage} {
 }
 puts [format "Earliest west port register %.1f ps ahead of the mean" [west_lead]]
 
+# --------------------------------------------------------------
+# Port register group
+# --------------------------------------------------------------
+
+# The speed grade holds its west and north port registers within 5% of
+# its period of the mean arrival, which the tree alone misses. Each
+# port register that is off the mean by more than PORT_GROUP_TARGET is
+# moved with its whole branch: a register on the ungated tree by
+# itself, one behind a clock gate by the gate. The branch is hung on
+# the tree driver that centres its port registers on the mean, scored
+# like the SRAM taps, and the choice is measured and made twice more.
+if {[info exists ::env(PORT_GROUP_TARGET)]} {
+  set port_target $::env(PORT_GROUP_TARGET)
+
+  set port_registers $west_registers
+  foreach inst [get_fanout -from [get_ports rpt_ready] -endpoints_only -only_cells -flat] {
+    lappend port_registers [get_full_name $inst]
+  }
+  foreach pin [get_fanin -to [get_ports {rpt_valid rpt_data[*]}] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} { lappend port_registers [get_full_name [get_cells -of_objects $pin]] }
+  }
+  set port_registers [lsort -unique $port_registers]
+
+  set tree_names [dict create]
+  foreach driver $tree_drivers { dict set tree_names [$driver getName] 1 }
+
+  # The branch of a register is the register itself on the ungated
+  # tree, or the first clock gate above it.
+  proc branch_of {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input [$inst findITerm CLK]
+    while 1 {
+      set driver [[[$input getNet] getFirstOutput] getInst]
+      if {[dict exists $::tree_names [$driver getName]]} { return [list $inst $input] }
+      if {[string match ICG* [[$driver getMaster] getName]]} { return [list $driver [$driver findITerm CLK]] }
+      set inst  $driver
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} { return "" }
+    }
+  }
+
+  proc core_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+
+  proc port_offsets {names mean} {
+    set offsets {}
+    foreach name $names {
+      lappend offsets [expr {[pin_arrival [[ord::get_db_block] findInst $name] CLK] - $mean}]
+    }
+    return $offsets
+  }
+
+  set branches [dict create]
+  foreach name $port_registers {
+    set branch [branch_of $name]
+    if {$branch eq ""} {
+      puts "ERROR: no clock branch found above $name"
+      exit 1
+    }
+    lassign $branch inst input
+    dict lappend branches [$inst getName] $name
+  }
+
+  set mean [core_mean]
+  set moved {}
+  foreach {branch names} $branches {
+    set offsets [port_offsets $names $mean]
+    if {max(abs([tcl::mathfunc::min {*}$offsets]), abs([tcl::mathfunc::max {*}$offsets])) > $port_target} {
+      lappend moved $branch
+    }
+  }
+  puts [format "Port registers: %d in %d branches, %d branches beyond %.1f ps of the mean" \
+          [llength $port_registers] [dict size $branches] [llength $moved] $port_target]
+
+  set best_error [dict create]
+  set best_tap   [dict create]
+  foreach pass {1 2 3} {
+    set mean [core_mean]
+    foreach branch $moved {
+      set inst  [$block findInst $branch]
+      set input [lindex [branch_of [lindex [dict get $branches $branch] 0]] 1]
+      set offsets [port_offsets [dict get $branches $branch] $mean]
+      set centre [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2.0}]
+      set error [expr {abs($centre)}]
+      set tap [[$input getNet] getFirstOutput]
+      if {![dict exists $best_error $branch] || $error < [dict get $best_error $branch]} {
+        dict set best_error $branch $error
+        dict set best_tap $branch [$tap getInst]
+      }
+      if {$pass == 3} continue
+
+      set input_arrival [pin_arrival $inst [[$input getMTerm] getName]]
+      set hang [expr {$input_arrival - [pin_arrival [$tap getInst] Y]}]
+      set target [expr {$input_arrival - $centre - $hang}]
+      set best ""
+      set best_score 1e9
+      foreach driver $tree_drivers {
+        set score [expr {abs([pin_arrival $driver Y] - $target) + 0.1 * [distance $driver $inst] / double($dbu)}]
+        if {$score < $best_score} {
+          set best $driver
+          set best_score $score
+        }
+      }
+      $input disconnect
+      $input connect [[$best findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+  }
+
+  foreach branch $moved {
+    set input [lindex [branch_of [lindex [dict get $branches $branch] 0]] 1]
+    $input disconnect
+    $input connect [[[dict get $best_tap $branch] findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+
+  set mean [core_mean]
+  set offsets [port_offsets $port_registers $mean]
+  puts [format "Port registers %+.1f to %+.1f ps of the mean" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 # The new buffers are legalized before repair.
 detailed_placement
 

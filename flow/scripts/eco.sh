@@ -21,7 +21,7 @@ mkdir -p "$eco_dir"
 # the first attempt routes their nets afresh and needs no stop to find
 # them. The stages before the ECO are deterministic at a fixed thread
 # count, so a rebuild meets the same pins.
-seed="flow/eco_reroute_pins.${OUTLINE:-base}"
+seed="flow/eco_reroute_pins.${REROUTE_SEED:-${OUTLINE:-base}}"
 if [[ -f "$seed" ]]; then
   grep -v '^[[:space:]]*#' "$seed" | sed '/^[[:space:]]*$/d' > "$eco_dir/reroute_pins" || true
   if [[ -s "$eco_dir/reroute_pins" ]]; then

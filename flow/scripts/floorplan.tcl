@@ -2,8 +2,11 @@
 # floorplan.tcl : notched die, macros, pins, taps and power grid
 # ==============================================================
 
-# Both outlines start from the base outline's scan netlist.
-read_db build/tfoe/scan/tfoe_scan.odb
+# Both outlines start from the base outline's scan netlist, and the
+# speed grade from its own.
+set scan_db build/tfoe/scan/tfoe_scan.odb
+if {[info exists ::env(SCAN_DB)]} { set scan_db $::env(SCAN_DB) }
+read_db $scan_db
 source flow/scripts/libraries.tcl
 
 set build build/tfoe

@@ -2,7 +2,13 @@
 # scan.tcl : scan flop swap and chain stitching
 # ==============================================================
 
-read_db build/tfoe/synth/1_synth.odb
+# The speed grade names its own synthesis and scan folders.
+set synth_db build/tfoe/synth/1_synth.odb
+if {[info exists ::env(SCAN_SOURCE)]} { set synth_db $::env(SCAN_SOURCE) }
+set scan_dir build/tfoe/scan
+if {[info exists ::env(SCAN_DIR)]} { set scan_dir $::env(SCAN_DIR) }
+
+read_db $synth_db
 source flow/scripts/libraries.tcl
 
 set block [ord::get_db_block]
@@ -77,10 +83,49 @@ set reg_flops  [clock_flops reg_clk]
 set scan_en_net [port_net scan_en]
 set kept {}
 set swapped [dict create]
+set scan_input [dict create]
+
+# A flop with an asynchronous clear has no scan twin. Those named in
+# SCAN_MUX_FLOPS keep their place in the chain behind a 2:1 mux on
+# scan_en, built from an AO22 and an inverter, since the library has no
+# plain mux. Their clear is held off in shift by the RTL's test bypass.
+set mux_patterns {}
+if {[info exists ::env(SCAN_MUX_FLOPS)]} { set mux_patterns $::env(SCAN_MUX_FLOPS) }
+set scan_en_low ""
+set muxed {}
+set muxed_names {}
 
 foreach name [concat $core_flops $reg_flops] {
   set inst   [$block findInst $name]
   set master [[$inst getMaster] getName]
+  set mux_match 0
+  foreach pattern $mux_patterns {
+    if {[string match $pattern $name]} { set mux_match 1 }
+  }
+  if {$mux_match && [string match DFFASRHQN* $master]} {
+    if {$scan_en_low eq ""} {
+      set scan_en_low [odb::dbNet_create $block scan_en_n]
+      set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] scan_en_inverter]
+      [$inverter findITerm A] connect $scan_en_net
+      [$inverter findITerm Y] connect $scan_en_low
+    }
+    set d_pin   [$inst findITerm D]
+    set d_net   [$d_pin getNet]
+    set mux_net [odb::dbNet_create $block ${name}_scan_d]
+    set mux     [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_L] ${name}_scan_mux]
+    [$mux findITerm A1] connect $scan_en_net
+    [$mux findITerm B1] connect $scan_en_low
+    [$mux findITerm B2] connect $d_net
+    [$mux findITerm Y]  connect $mux_net
+    $d_pin disconnect
+    $d_pin connect $mux_net
+    output_net $inst QN
+    dict set swapped $name $inst
+    dict set scan_input $name [$mux findITerm A2]
+    lappend muxed "$name $master"
+    lappend muxed_names $name
+    continue
+  }
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     lappend kept "$name $master"
     continue
@@ -99,6 +144,15 @@ foreach name [concat $core_flops $reg_flops] {
   [$scan_inst findITerm QN]  connect $qn_net
   [$scan_inst findITerm SE]  connect $scan_en_net
   dict set swapped $name $scan_inst
+  dict set scan_input $name [$scan_inst findITerm SI]
+}
+
+foreach pattern $mux_patterns {
+  set found 0
+  foreach name $muxed_names {
+    if {[string match $pattern $name]} { set found 1 }
+  }
+  if {!$found} { fail "no flop with an asynchronous clear matches $pattern" }
 }
 
 # --------------------------------------------------------------
@@ -184,7 +238,7 @@ foreach chain $chains {
   set previous [port_net "scan_in\[$index\]"]
   foreach name $flops {
     set inst [dict get $swapped $name]
-    [$inst findITerm SI] connect $previous
+    [dict get $scan_input $name] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
 
@@ -225,11 +279,11 @@ foreach net [lsort -unique $tie_nets] {
 # Outputs
 # --------------------------------------------------------------
 
-file mkdir build/tfoe/scan
+file mkdir $scan_dir
 
 # Names are written as the netlist spells them, without the database's
 # escapes in front of brackets.
-set chain_file [open build/tfoe/scan/tfoe_chains.txt w]
+set chain_file [open $scan_dir/tfoe_chains.txt w]
 puts $chain_file "# Scan chains of tfoe, one block per chain, flops in shift order from scan_in."
 puts $chain_file "# Every cell is SDFH with a QN output, so each stage inverts the shifted bit."
 puts $chain_file "# chain INDEX CLOCK LENGTH"
@@ -243,12 +297,16 @@ foreach chain $chains {
 close $chain_file
 
 # Scan report
-set report [open build/tfoe/scan/scan.rpt w]
+set report [open $scan_dir/scan.rpt w]
 puts $report "Scan flops       [dict size $swapped]"
 puts $report "Core flops       [llength $core_scan]"
 puts $report "Register flops   [llength $reg_scan]"
 puts $report "Left unscanned   [llength $kept]"
 foreach line $kept { puts $report "  $line" }
+if {[llength $muxed] > 0} {
+  puts $report "Behind a scan mux [llength $muxed]"
+  foreach line $muxed { puts $report "  $line" }
+}
 set index 0
 foreach chain $chains {
   lassign $chain clock flops
@@ -256,12 +314,12 @@ foreach chain $chains {
   incr index
 }
 close $report
-puts [exec cat build/tfoe/scan/scan.rpt]
+puts [exec cat $scan_dir/scan.rpt]
 
 foreach line $kept {
   if {![string match *DFFASRHQN* $line]} { fail "flop without scan twin: $line" }
 }
 
 # Scan netlist and database
-write_db build/tfoe/scan/tfoe_scan.odb
-write_verilog build/tfoe/scan/tfoe_scan.v
+write_db $scan_dir/tfoe_scan.odb
+write_verilog $scan_dir/tfoe_scan.v

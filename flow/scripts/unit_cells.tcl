@@ -2,7 +2,9 @@
 # unit_cells.tcl : cell count and area per unit after synthesis
 # ==============================================================
 
-read_db build/tfoe/synth/1_synth.odb
+set synth_db build/tfoe/synth/1_synth.odb
+if {[info exists ::env(SYNTH_DB)]} { set synth_db $::env(SYNTH_DB) }
+read_db $synth_db
 
 set cells [dict create]
 set area  [dict create]
