@@ -367,13 +367,13 @@ build-hashes-fault:
 # Continuous integration
 # --------------------------------------------------------------
 
-# The function checks, ECO 1's function checks on the patched RTL and
-# the flow run side by side: 6 threads for the simulations of the
-# release 1.0 RTL, 4 for the patched RTL, 8 for each outline's flow,
-# which run side by side too. The early checks then run beside the
-# own checks.
+# The function checks, those of ECO 1 and of the speed grade on their
+# patched RTL, and the flow run side by side: 6 threads for the
+# simulations of the release 1.0 RTL, 4 for each patched RTL, 8 for
+# each outline's flow, which run side by side too. The early checks
+# then run beside the own checks.
 test:
-	$(MAKE) -j3 test-function ci-flows test-eco1
+	$(MAKE) -j4 test-function ci-flows test-eco1 test-fast
 	$(MAKE) -j4 test-early test-checks
 
 ci-flows: scan
@@ -395,7 +395,7 @@ test-eco1: eco1-source
 
 # Every level's constraints at its earliest database: the two outlines
 # at global placement, ECO 1 on its patched synthesis.
-test-early: early-base early-reduced early-eco1
+test-early: early-base early-reduced early-eco1 early-fast
 
 early-base:
 	signoff run signoff/tfoe.toml --early build/tfoe/place/tfoe_global.odb --out build/signoff/ci-early
@@ -411,6 +411,7 @@ test-checks: ci-flow
 	$(MAKE) OUTLINE=reduced check-floorplan-fault
 	$(MAKE) reg-reset-eco1 reg-reset-eco1-fault four-state-eco1 pin-compare-eco1 pin-compare-eco1-fault build-hashes-fault \
 	  build-hashes-eco1-synth build-hashes-eco1-fault
+	$(MAKE) four-state-fast reg-reset-fast chain-compare-fast chain-compare-fast-fault
 
 -include flow/stages.mk
 -include flow/views.mk

@@ -182,3 +182,41 @@ Core reset during an accepted beat or report    the transfer in the cycle where 
                                                 the set in flight and the FIFO are dropped
 SET_COUNT or DROP_COUNT read as it changes      the old or the new value
 ==============================================  ================================================================
+
+4. Speed grade tfoe_fast
+========================
+
+The speed grade ``tfoe_fast`` (release 1.2) is the reduced outline with ECO
+1's register port, closed with ``core_clk`` at 813.8 ps (1228.8 MHz). Its
+ports, pins, port budgets in picoseconds, registers and the handshakes of
+sections 1 to 3 are those of release 1.1. The differences at the ports are
+listed below.
+
+==============================  ======================================  ======================================
+Item                            Release 1.1                             Speed grade
+==============================  ======================================  ======================================
+``core_clk``                    904.2 ps, 1105.92 MHz                   813.8 ps, 1228.8 MHz
+Report word at the port         one cycle after it enters the report    three cycles after it enters the report
+                                FIFO                                    FIFO
+Words held on the report side   4                                       7 (4 in the FIFO, 3 in the output
+                                                                        stage)
+STATUS.REPORTING                the report FIFO holds a word            the report FIFO or the output stage
+                                                                        holds a word, the word offered on the
+                                                                        port included
+Register-port reset window      904.2 ps after ``reg_rst_n`` falls      813.8 ps after ``reg_rst_n`` falls
+==============================  ======================================  ======================================
+
+The report port is driven from an output stage, a two-entry buffer and an
+output register behind the report FIFO, so that ``rpt_ready`` reaches only
+that stage. The handshake of section 1.2 is unchanged: a word is held on
+``rpt_data`` until it is taken, one word is taken in each cycle in which
+``rpt_valid`` and ``rpt_ready`` are both 1, and ``rpt_valid`` still falls
+with ``core_rst_n``. A core reset drops the words in the stage with those in
+the FIFO. IRQ_STATUS.SET_DONE and SET_COUNT still count a set when its last
+word enters the FIFO, which is two cycles earlier, against that word's
+appearance at the port, than in release 1.1.
+
+The rule of section 1.3 for a request sampled after ``reg_rst_n`` falls keeps
+its form with the grade's core period: a request first sampled at a
+``reg_clk`` rising edge more than 813.8 ps after the fall is never executed,
+and the outcome of one first sampled within 813.8 ps is free.

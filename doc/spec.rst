@@ -642,3 +642,70 @@ the old flop, places the new flop, mux and tie there with every other cell
 locked, routes the changed nets incrementally, and fills the window again.
 The changed cells are found by ``flow/scripts/eco_patch.py``, which compares
 the reduced outline's final netlist with the synthesis of the patched RTL.
+
+11. Release 1.2: speed grade tfoe_fast
+======================================
+
+Release 1.2 adds a speed grade of the tapeout block, ``tfoe_fast``, closed
+with ``core_clk`` at 813.8 ps (1228.8 MHz, ten times the 122.88 Msps
+front-end rate), for a chip that serves more carriers from one block. It is
+a drop-in for the reduced outline with ECO 1: the outline, every pin, the
+macros and their placement rules, ``LANES`` = 7, ``reg_clk``, scan, the
+modes, the port budgets in picoseconds and the cycle targets are those of
+release 1.1. The release 1.1 sources stay as they are, and the grade's RTL
+is release 1.0's with ECO 1's patch and ``eco/tfoe_fast.patch`` applied in
+that order to a copy.
+
+11.1 Budgets
+------------
+
+At SS a register-to-register path has 813.8 - 27 = 786.8 ps, about 749 ps of
+cell and wire delay after the 5% late derate. The north port leaves
+813.8 - 450 - 27 = 336.8 ps inside the block and the west port 426.8 ps.
+Every bound of one core period becomes 813.8 ps: the reset pins' paths, the
+crossings into ``core_clk`` and ECO 1's window after ``reg_rst_n`` falls.
+The constraints take the period from ``constraints/tfoe_fast.sdc``, which is
+read ahead of ``func.sdc`` or ``shift.sdc``. For static IR drop, the macro
+power scales with the access rate to 2.23 mW per 256x64 and 1.34 mW per
+256x34.
+
+11.2 Report port output stage
+-----------------------------
+
+In release 1.1 the worst setup path at SS ran from ``rpt_ready`` through the
+report FIFO's pop into its slot load enables, about 410 ps inside the block
+at sign-off. The grade drives the north port from an output stage: a
+two-entry buffer and an output register behind the FIFO. The FIFO passes its
+head word into the buffer whenever an entry is free, which depends on the
+buffer's own valid bits alone, and the output register takes the oldest
+buffered word when it is empty or its word is being taken. ``rpt_ready``
+therefore reaches only the output register and the buffer's read side, 36
+flops on one load enable. ``rpt_valid`` is the output valid gated by the core
+reset synchronizer's output, as before.
+
+A word is offered two ``core_clk`` cycles later than in release 1.1, and the
+stage passes one word per cycle while ``rpt_ready`` is 1. The report side
+holds up to seven words. A pair's credit is still returned when its word
+leaves the FIFO, which is safe because the buffer takes a word only into a
+free entry. ``reporting`` (STATUS.REPORTING) is 1 while the FIFO or the stage
+holds a word. The stage adds 101 flops and about 60 um^2, and nothing per
+pass, so the sustained run gives 45,359 cycles per occasion as before and a
+report latency of 45,424 cycles, two more than release 1.1.
+
+The two one-cycle loops, each lane's 24-bit accumulator and the running
+maximum's compare-and-select, are unchanged.
+
+11.3 Implementation
+-------------------
+
+The grade's scan stage keeps ECO 1's request hold register, a DFFASRHQNx1
+with no scan twin, at its place in the ``reg_clk`` chain behind a mux on
+``scan_en`` (an AO22 and an inverter), so chain 15 has release 1.1's 81 flops
+in release 1.1's order. The placement stages model the SRAMs' clock lead
+with a latency of -60 ps on the macro clock pins and their clock gates while
+the clocks are ideal, and report the SRAM inputs and gate enables as a group
+of their own. After the tree is built, the clock-tree stage moves any branch
+of west or north port registers whose registers lie more than 25 ps off the
+mean clock arrival, a register on the ungated tree by itself or the clock
+gate above it, to the tree driver that centres them on the mean. The port
+registers are held within 40.7 ps, 5% of the period, from the clock tree on.

@@ -2,17 +2,29 @@
 # tfoe_fast.patch : report port output stage of the 1228.8 MHz grade
 # ==============================================================
 
-# Report port output stage. rpt_ready loads only the output register and
-# the read side of a two-entry buffer, 36 flops on one enable net, and the
-# report FIFO pops whenever the buffer has a free entry, so the FIFO's slot
-# enables no longer depend on the port. STATUS.REPORTING also counts the
-# words held in the stage. A pair's credit is still returned when its word
-# leaves the FIFO, because the buffer takes a word only into a free entry.
-# Added are 101 flops (two buffer entries of 32 data bits and a valid bit,
-# two pointers, 32 output data bits and the output valid), about 56 um2
-# with their scan flops and enable muxes. A word reaches the port two
-# cycles later than before. Report latency in the sustained run goes from
-# 45,422 to 45,424 cycles, and the occasion stays at 45,359 cycles.
+# Report port output stage.
+#
+# Called for by the worst setup path of release 1.1 on the tapeout level,
+# from rpt_ready through the report FIFO's pop into its slot load enables,
+# +19.9 ps at SS in the routed sign-off (runs/release-1.1.rst, section 4),
+# about 410 ps inside the block with the clock tree, the port's hold
+# buffers and the routed wires, where the grade leaves 336.8 ps. The
+# trial at 813.8 ps (runs/fast-trial.rst) meets the path only with ideal
+# clocks and placement estimates:
+#   rpt_ready -> u_report_quantizer/reserved[0]$_SDFF_PP0_/D   +48.8 ps
+#   rpt_ready in, 288.0 ps inside the block with the setup time
+#
+# rpt_ready reaches only the output register and
+# the read side of a two-entry buffer, 36 flops in all, and the report FIFO
+# pops whenever the buffer has a free entry, so the FIFO's slot enables no
+# longer depend on the port. STATUS.REPORTING also counts the words held in
+# the stage. A pair's credit is still returned when its word leaves the
+# FIFO, because the buffer takes a word only into a free entry. Added are
+# 101 flops (two buffer entries of 32 data bits and a valid bit, two
+# pointers, 32 output data bits and the output valid), about 56 um2 with
+# their scan flops and enable muxes. A word reaches the port two cycles
+# later than before. Report latency in the sustained run goes from 45,422
+# to 45,424 cycles, and the occasion stays at 45,359 cycles.
 diff -ruN a/rtl/tfoe_report_quantizer.sv b/rtl/tfoe_report_quantizer.sv
 --- a/rtl/tfoe_report_quantizer.sv
 +++ b/rtl/tfoe_report_quantizer.sv

@@ -89,7 +89,21 @@ fast-place: $(GRADE_BUILD)/scan/tfoe_scan.odb
 # The trial places the tapeout RTL, release 1.0's with ECO 1's patch
 # alone, at the grade's period on the reduced outline.
 fast-trial:
-	$(MAKE) --no-print-directory GRADE_BUILD=build/tfoe_fast_trial GRADE_PATCHES=eco/tfoe_eco1.patch fast-place
+	$(MAKE) --no-print-directory GRADE_BUILD=build/tfoe_fast_trial GRADE_PATCHES=eco/tfoe_eco1.patch fast-place fast-placed-report
+
+# Placed timing by unit, port and SRAM group, and the utilization that
+# the placed cells would reach with the growth of release 1.1's tapeout
+# level from its placement to its final database.
+# Release 1.1's tapeout level: 10,595.5 um2 of cells and taps placed,
+# and 53.33% of the 36,763 um2 core at its final database with 8,618.4
+# um2 of macros, so 392 um2 of growth.
+RELEASE_GROWTH_UM2 := 392
+
+.PHONY: fast-placed-report
+fast-placed-report: fast-place
+	SDC_PREFIX=constraints/tfoe_fast.sdc PLACED_SDC=constraints/tfoe_fast_placed.sdc \
+	CHECK_DB=$(GRADE_BUILD)/place/tfoe_place.odb CHECK_REPORT=$(GRADE_BUILD)/place/placed.rpt \
+	CHECK_GROWTH=$(RELEASE_GROWTH_UM2) $(OPENROAD) scripts/placed_report.tcl
 
 # --------------------------------------------------------------
 # Level build and sign-off
@@ -99,8 +113,14 @@ fast-trial:
         chain-compare-fast chain-compare-fast-fault four-state-fast reg-reset-fast reg-reset-fast-netlist \
         pin-compare-fast early-fast build-hashes-grade
 
+# The port registers are held to 5% of the period of the mean arrival
+# from the clock tree on, so the spread is checked on the tree's own
+# database before routing.
 build-fast: fast-scan
 	rm -f $(LEVELS_BUILT)/tfoe_fast
+	$(GRADE_MAKE) cts
+	SDC_PREFIX=constraints/tfoe_fast.sdc PORT_SPREAD_LIMIT=40.7 CHECK_DB=$(GRADE_BUILD)/cts/tfoe_cts.odb \
+	  $(OPENROAD) scripts/clock_report.tcl | tee $(GRADE_BUILD)/cts/clock_report.log
 	$(GRADE_MAKE) finish views
 	mkdir -p $(LEVELS_BUILT) && touch $(LEVELS_BUILT)/tfoe_fast
 
@@ -176,14 +196,35 @@ PINS_FAST ?= views/tfoe_fast.pins
 pin-compare-fast:
 	python3 scripts/pin_compare.py --same views/tfoe_reduced_eco1.pins $(PINS_FAST)
 
+# ECO 1's register-port reset bench, in the grade's copy as ECO 1's patch
+# leaves it, on the grade's RTL and netlist.
+GRADE_REG_RESET := scripts/reg_reset.sh --bench $(GRADE_SOURCE)/tb/reg_reset_tb.sv --models $(GRADE_SOURCE)/tb/models
+
+reg-reset-fast: fast-source
+	$(GRADE_REG_RESET) --rtl $(GRADE_SOURCE)/rtl --work build/checks/reg_reset_fast
+
+reg-reset-fast-netlist: fast-source
+	$(GRADE_REG_RESET) --netlist $(GRADE_BUILD)/final/final.v --work build/checks/reg_reset_fast_netlist
+
 fast-checks:
 	status=0; \
-	for check in scan-shift-fast scan-shift-fast-fault chain-compare-fast chain-compare-fast-fault four-state-fast; do \
+	for check in scan-shift-fast scan-shift-fast-fault chain-compare-fast chain-compare-fast-fault four-state-fast \
+	             reg-reset-fast reg-reset-fast-netlist; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory pin-compare-fast PINS_FAST=$(GRADE_BUILD)/views/tfoe_fast.pins || status=1; \
 	exit $$status
 
-# The grade's constraints on its synthesized netlist
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+# The grade's function checks on its patched RTL, then its synthesis and
+# scan stage, on which the early check and the chain comparison run.
+.PHONY: test-fast
+test-fast: fast-source
+	signoff run signoff/tfoe_fast.toml --only lock,design,bench -j 4 --out build/signoff/ci-fast
+	$(MAKE) --no-print-directory NUM_CORES=4 fast-scan
+
 early-fast: fast-synth
-	signoff run signoff/tfoe_fast.toml --early $(GRADE_SYNTH)/1_synth.v --out build/signoff/early-tfoe_fast
+	signoff run signoff/tfoe_fast.toml --early $(GRADE_SYNTH)/1_synth.v --out build/signoff/ci-early-fast

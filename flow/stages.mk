@@ -175,7 +175,8 @@ signoff-outline: finish views
 	status=0; \
 	$(MEMORY_GATE) --gb $(MEMORY_SIGNOFF) --name signoff-$(NAME) -- \
 	  signoff run signoff/$(NAME).toml --out build/signoff/$(NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
+	CHECK_OUTLINE=$(OUTLINE) CHECK_DB=$(BUILD)/final/final.odb CHECK_REFERENCE=$(SCAN_DB) \
+	  $(OPENROAD) scripts/utilization.tcl || status=1; \
 	CHECK_DB=$(BUILD)/eco/tfoe_eco.odb CHECK_SPEF=$(BUILD)/eco/tfoe_eco.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	$(MAKE) --no-print-directory model-compare || status=1; \
 	exit $$status

@@ -19,6 +19,9 @@ source flow/scripts/corners.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# The placed SDC's latencies on the SRAM pins stand in for the tree that
+# is built here, and would outlast it in this session, so it is not read.
+unset -nocomplain ::env(PLACED_SDC)
 source flow/scripts/read_constraints.tcl
 
 set block [ord::get_db_block]
@@ -291,22 +294,27 @@ puts [format "Earliest west port register %.1f ps ahead of the mean" [west_lead]
 if {[info exists ::env(PORT_GROUP_TARGET)]} {
   set port_target $::env(PORT_GROUP_TARGET)
 
-  set port_registers $west_registers
-  foreach inst [get_fanout -from [get_ports rpt_ready] -endpoints_only -only_cells -flat] {
-    lappend port_registers [get_full_name $inst]
+  # Registers by their database name, which keeps the escapes that the
+  # timer's names drop
+  set port_inputs  [get_ports {est_valid est_data[*] est_side[*] rpt_ready}]
+  set port_outputs [get_ports {est_ready rpt_valid rpt_data[*]}]
+  set port_cells   [get_fanout -from $port_inputs -endpoints_only -only_cells -flat]
+  foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
+    if {![get_property $pin is_port]} { lappend port_cells [get_cells -of_objects $pin] }
   }
-  foreach pin [get_fanin -to [get_ports {rpt_valid rpt_data[*]}] -startpoints_only -flat] {
-    if {![get_property $pin is_port]} { lappend port_registers [get_full_name [get_cells -of_objects $pin]] }
+  set port_registers [dict create]
+  foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    dict set port_registers [$inst getName] $inst
   }
-  set port_registers [lsort -unique $port_registers]
 
   set tree_names [dict create]
   foreach driver $tree_drivers { dict set tree_names [$driver getName] 1 }
 
   # The branch of a register is the register itself on the ungated
   # tree, or the first clock gate above it.
-  proc branch_of {name} {
-    set inst [[ord::get_db_block] findInst $name]
+  proc branch_of {inst} {
     set input [$inst findITerm CLK]
     while 1 {
       set driver [[[$input getNet] getFirstOutput] getInst]
@@ -326,23 +334,23 @@ if {[info exists ::env(PORT_GROUP_TARGET)]} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   }
 
-  proc port_offsets {names mean} {
+  proc port_offsets {insts mean} {
     set offsets {}
-    foreach name $names {
-      lappend offsets [expr {[pin_arrival [[ord::get_db_block] findInst $name] CLK] - $mean}]
+    foreach inst $insts {
+      lappend offsets [expr {[pin_arrival $inst CLK] - $mean}]
     }
     return $offsets
   }
 
   set branches [dict create]
-  foreach name $port_registers {
-    set branch [branch_of $name]
+  foreach {name register} $port_registers {
+    set branch [branch_of $register]
     if {$branch eq ""} {
       puts "ERROR: no clock branch found above $name"
       exit 1
     }
     lassign $branch inst input
-    dict lappend branches [$inst getName] $name
+    dict lappend branches [$inst getName] $register
   }
 
   set mean [core_mean]
@@ -354,7 +362,7 @@ if {[info exists ::env(PORT_GROUP_TARGET)]} {
     }
   }
   puts [format "Port registers: %d in %d branches, %d branches beyond %.1f ps of the mean" \
-          [llength $port_registers] [dict size $branches] [llength $moved] $port_target]
+          [dict size $port_registers] [dict size $branches] [llength $moved] $port_target]
 
   set best_error [dict create]
   set best_tap   [dict create]
@@ -399,7 +407,7 @@ if {[info exists ::env(PORT_GROUP_TARGET)]} {
   estimate_parasitics -placement
 
   set mean [core_mean]
-  set offsets [port_offsets $port_registers $mean]
+  set offsets [port_offsets [dict values $port_registers] $mean]
   puts [format "Port registers %+.1f to %+.1f ps of the mean" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
