@@ -273,3 +273,37 @@ second-edge execution needs the two core-side synchronizers to differ by a
 cycle, so those ``l`` cases pass on release 1.0 too. No register has a read
 side effect, so a read in reset is checked only through ``reg_ack``, and
 COMMAND is not written, since its effect shows only after a full set.
+
+8. Speed grade tfoe_fast
+========================
+
+The speed grade (release 1.2) runs the locked bench on its patched RTL, the
+copy with ECO 1's patch and ``eco/tfoe_fast.patch``, through the sign-off
+configuration ``signoff/tfoe_fast.toml``. The eleven runs pass, and the
+sustained run gives 45,359 cycles per occasion and a report latency of
+45,424 cycles, two more than release 1.1, from the report port's output
+stage. The mutant draw on the patched RTL caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic. Mutants 27, 91 and 108 of that draw
+survive on the ECO 1 copy as well: an exponent slot compare and two bits of
+the combiner's item at line 364, all stuck at 1. Mutant 30, one data bit of
+report FIFO slot 2
+stuck at 1 on the FIFO's shift path, is new in the grade's draw. It shows
+only when a full FIFO shifts a word whose time-field bit 3 is 0, which the
+``backpressure`` run does not produce on the patched RTL. The bench is locked
+for the grade, so the survivor is listed here and no test was added for it.
+
+The bench never reads STATUS.REPORTING, so the field's new meaning (the FIFO
+or the output stage holds a word) rests on a review of the RTL and a module
+simulation that was run outside the repository, not on a committed test.
+
+The own checks of the grade follow those of ECO 1 on the grade's copy:
+``make four-state-fast``, ``make reg-reset-fast`` on the patched RTL and
+``make reg-reset-fast-netlist`` on the final netlist, with ECO 1's bench as
+its patch leaves it, ``make scan-shift-fast`` through all 16 chains of the
+final netlist with its fault case, and ``make chain-compare-fast``, which
+holds chain 15 to release 1.1's length and order and fails on a copy with
+two flops swapped (``make chain-compare-fast-fault``). ECO 1's reset bench
+keeps its 904.2 ps window, since the bench is locked for the grade. It runs
+in zero delay, in which the clear acts at once, so the window rests on the
+timing of the pin's path in either case (section 7), which sign-off holds to
+the grade's 813.8 ps.
