@@ -196,3 +196,48 @@ itself, the difference between an asynchronous clear and one at the next
 edge, release 1.0's execution at the second edge, and a read in reset beyond
 ``reg_ack``.
 
+
+5. Findings of the speed grade review
+=====================================
+
+The speed grade ``tfoe_fast`` (specification, section 11) was reviewed as a
+plan before its work began (F1 to F4), and its RTL patch and flow were
+reviewed again, apart from their writing, with the patched RTL, the trial's
+placement and the flow scripts in hand (G1 to G7). The second review worked
+the report port through stalls of the sink, a sink ready every other cycle,
+bursts that fill the FIFO, a core reset in mid-transfer and in the first
+cycle after it, scan, the credits, SET_DONE and SET_COUNT, and found no fault
+in the RTL. Its scratch simulation of the report quantizer held order, the
+word on ``rpt_data`` until taken, and at most seven words on the report side
+under six sink patterns and repeated resets, and failed on two broken copies.
+
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+F1     The furthest west port register lands at +43.7 ps in the released    high      after the tree, a branch of port registers more than 25 ps   ``scripts/clock_report.tcl`` on   see below
+       tree, over 5% of the grade's period (40.7 ps)                                  off the mean moves to the tree driver that centres it; the   the tree's and the final
+                                                                                      spread is checked on the tree's database                     database; sign-off port skew
+F2     ECO 1's request hold register has an asynchronous clear and no       high      the scan stage keeps it in chain 15 behind a mux on          ``make chain-compare-fast`` and   see below
+       scan twin, so the grade's scan stage would drop it from chain 15               ``scan_en`` (``SCAN_MUX_FLOPS``)                             its fault; ``make
+                                                                                                                                                   scan-shift-fast``
+F3     The SRAM clock pins lead by about 60 ps, which placement with ideal  medium    the placed SDC puts -60 ps on the macro clock pins and       ``make fast-placed-report``       covered
+       clocks cannot see                                                              their gates and groups their inputs                          (SRAM group); the tree stage's
+                                                                                                                                                   report
+F4     56% leaves 981 um^2 above release 1.1 for all growth                 medium    placed utilization reported with release 1.1's growth of     ``make fast-placed-report``;      see below
+                                                                                      392 um^2; Vt before sizing                                   ``scripts/utilization.tcl``
+G1     The enables of the unit clock gates are not modelled while clocks    high      not modelled; the tree stage's repair takes them with real   the tree stage's repair and its   met, model not
+       are ideal: the ingest gate's clock leads its registers by about                clocks                                                       report; sign-off ``slack``        changed
+       170 ps in release 1.1's tree, so a placed pass can fail after it
+G2     The placed report's growth term was 0, so it showed placed           medium    392 um^2, release 1.1's growth from placement to final       ``make fast-placed-report``       fixed
+       utilization alone
+G3     The grade's cell growth was measured against release 1.0's scan      low       the growth reference is the level's own scan netlist         ``scripts/utilization.tcl`` in    fixed
+       netlist                                                                                                                                     ``signoff-outline``
+G4     The gate clock pins lead by 60 ps plus the clock gate's delay, not   low       not changed; the SRAM group passed at placement with         the trial's and the gate's        open, no failure
+       60 ps                                                                          194.3 ps to spare                                            placed reports
+G5     STATUS.REPORTING reads 1 with the FIFO empty and a word in the       low       the grade's section of the interface description gives the   document                          fixed
+       stage, against the interface description                                       field's new meaning
+G6     Mutant 30 (report FIFO slot 2, one data bit) survives the locked     low       a module test of the report quantizer, which fails on the    the quantizer's module test in    caught by the
+       bench on the patched RTL                                                       mutant; the locked bench still lets it through               ``tests/`` and its fault case     module test
+G7     The port register spread was printed by the tree stage but not       low       the clock report runs on the tree's database in              ``make build-fast``               fixed
+       checked before routing                                                         ``make build-fast`` and stops the build on a miss
+=====  ===================================================================  ========  ===========================================================  ================================  =================

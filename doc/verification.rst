@@ -290,11 +290,20 @@ report FIFO slot 2
 stuck at 1 on the FIFO's shift path, is new in the grade's draw. It shows
 only when a full FIFO shifts a word whose time-field bit 3 is 0, which the
 ``backpressure`` run does not produce on the patched RTL. The bench is locked
-for the grade, so the survivor is listed here and no test was added for it.
+for the grade, so a module test of the report quantizer was added beside the
+model tests (``tests/test_report_quantizer.py`` with
+``tests/report_quantizer_tb.sv``). It fills the FIFO and, on the grade, the
+output stage behind a stalled sink, drains them under five ``rpt_ready``
+patterns, and checks every word's order and data, its hold while offered,
+``reporting`` and ``set_done`` cycle by cycle, on the released and the
+patched module. It requires full-FIFO shifts of words with bit 3 both low and
+high, and it fails on a copy of the patched module with mutant 30 applied.
+The sign-off draw still counts mutant 30 as a survivor, since it runs the
+locked bench alone.
 
-The bench never reads STATUS.REPORTING, so the field's new meaning (the FIFO
-or the output stage holds a word) rests on a review of the RTL and a module
-simulation that was run outside the repository, not on a committed test.
+The bench never reads STATUS.REPORTING. The module test checks the
+quantizer's ``reporting`` output against the words held, but not the
+register read path behind it.
 
 The own checks of the grade follow those of ECO 1 on the grade's copy:
 ``make four-state-fast``, ``make reg-reset-fast`` on the patched RTL and

@@ -88,8 +88,8 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 # Sign-off
 # --------------------------------------------------------------
 
-# Every check runs even when one before it fails, and the target fails
-# if any of them did. A route or ECO round (about 30 GB) and a sign-off
+# Every level, the speed grade included. Every check runs even when one
+# before it fails, and the target fails if any of them did. A route or ECO round (about 30 GB) and a sign-off
 # run (19 to 21 GB) never fit in the pool together, so the three levels
 # are built first, with the router's rounds taking turns on the pool
 # while the smaller stages run beside them, and signed off after the
@@ -100,10 +100,10 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 scan eco1-synth || status=1; \
+	$(MAKE) --no-print-directory -k -j3 scan eco1-synth fast-scan || status=1; \
 	$(MAKE) --no-print-directory scan || exit 1; \
-	$(MAKE) --no-print-directory -k -j4 build-base build-reduced build-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k -j4 signoff-base signoff-reduced signoff-eco1 level-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j4 build-base build-reduced build-eco1 build-fast || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-base signoff-reduced signoff-eco1 signoff-fast level-checks || status=1; \
 	exit $$status
 
 # A level is signed off only if its build ended without an error, so
@@ -151,6 +151,7 @@ level-checks:
 	python3 scripts/scan_shift.py || status=1; \
 	scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
 	exit $$status
 
 # A sign-off run's jobs and claim are set by level. Two runs of 3 jobs
