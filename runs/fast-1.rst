@@ -1,0 +1,121 @@
+.. ============================================================
+.. fast-1.rst : first build of the speed grade to sign-off
+.. ============================================================
+
+==================================================
+Run fast-1: speed grade tfoe_fast, RTL to sign-off
+==================================================
+
+1. Run
+======
+
+Run fast-1 built the speed grade from its patched RTL, release 1.0's RTL with
+ECO 1's patch and ``eco/tfoe_fast.patch``, in the development checkout, and
+signed it off:
+
+.. code-block:: text
+
+   make fast-place
+   make build-fast
+   make GRADE=fast OUTLINE=reduced SIGNOFF_ARGS=--release signoff-outline
+
+The tapeout level that the grade's ``[frozen]`` table starts from was rebuilt
+in the same checkout (section 6).
+
+2. Synthesis, scan and placement
+================================
+
+Synthesis of the patched RTL at 813.8 ps gave 82,189 cells and 10,148 um^2,
+435 cells and 64 um^2 more than the trial, all in the report quantizer
+(1,231 cells and 169.4 um^2 against 836 and 109.4). Scan insertion stitched
+7,343 flops, 102 more than the trial, with ECO 1's request hold register
+behind its mux in chain 15 (81 flops, release 1.1's order). The placed
+report, with the SRAM lead modelled, is the placed-timing gate:
+
+.. code-block:: text
+
+   Setup at SS      worst      3.8 ps   total        0.0 ps
+   Hold at SS       worst     23.9 ps   total        0.0 ps   ideal clocks
+   Hold at FF       worst      8.2 ps   total        0.0 ps   ideal clocks
+
+   Launch -> capture (slack under 50 ps)        Endpoints   Worst ps
+   port core_rst_n -> port rpt_valid                    1        3.8
+   occasion_combiner -> occasion_combiner              55       11.4
+   core_rst_sync -> port rpt_valid                      1       20.7
+   port rpt_ready -> report_quantizer                  31       38.5
+   correlator_array -> port scan_out                    1       49.5
+
+   Group                          Worst ps    Inside ps
+   rpt_ready in                       38.5        298.3
+   est_* in                           88.1        338.7
+   rpt_valid, rpt_data out             3.8        333.0
+   est_ready out                      84.9        341.9
+   SRAM inputs and gate enables      194.3            -   960 endpoints
+
+   Cells               79217
+   SLVT share          12.05 %
+   Cell and tap      10686.0 um2
+   Utilization         52.51 %
+
+The gate asks for a worst slack of -41 ps or better and a placed utilization
+that stays under 56% with release 1.1's later growth of 392 um^2: 52.51% and
+about 53.6%, so both hold. ``rpt_ready`` now ends at the output stage's 36
+flops and 31 endpoints come within 50 ps, since the output data registers'
+load enable follows the port, but the path passes with 38.5 ps.
+
+3. Clock tree
+=============
+
+The first tree was built with the placed SDC still loaded, whose -60 ps
+latencies on the SRAM clock pins outlasted the tree in the stage's session.
+The repair then timed every SRAM path against an ideal clock 60 ps early:
+setup started at -169.1 ps on a snapshot bank address, 1,743 hold buffers
+went in, mostly on SRAM read data behind the read select, and the stage ended
+at -13.5 ps. The stage now leaves the placed SDC out. Built again:
+
+.. code-block:: text
+
+   Setup at SS  worst      0.7 ps   total        0.0 ps
+   Hold at SS   worst     13.6 ps   total        0.0 ps
+   Hold at FF   worst      6.4 ps   total        0.0 ps
+   Cells           80864
+   SLVT share       11.8 %
+
+Repair found 4 setup misses, at the ingest clock gate's enable (review
+finding G1), and 326 hold misses, which took 576 buffers. The port register
+group found 14 of 41 branches more than 25 ps off the mean and left the 112
+port registers between -14.6 and +18.1 ps with the tree's M5 wire model.
+The clock report on the tree's database, which estimates clock wires with the
+platform's default 51 ohm/um, read the west registers up to +40.4 ps against
+the 40.7 ps limit; with the M5 model it reads -2.8 to +18.9 ps west and -13.1
+to +19.4 ps north. The routed database decides (section 5).
+
+4. Routing
+==========
+
+The route stage took 51 minutes at 8 threads, after 27 minutes in the memory
+gate behind the reduced outline's ECO round, with a peak of 28.1 GB. Global
+routing had no overflow. The stage's own timing:
+
+.. code-block:: text
+
+   Global route
+     Setup at SS  worst    -23.5 ps   total     -350.2 ps
+     Hold at SS   worst     16.5 ps   total        0.0 ps
+     Hold at FF   worst      1.5 ps   total        0.0 ps
+   Global route after repair
+     Setup at SS  worst     -6.7 ps   total       -9.5 ps
+     Hold at SS   worst     17.8 ps   total        0.0 ps
+     Hold at FF   worst      5.8 ps   total        0.0 ps
+   Antenna violations after detailed route: 0
+   Router violations: 0
+   Detailed route, extracted
+     Setup at SS  worst     23.8 ps   total        0.0 ps
+     Hold at SS   worst     -3.9 ps   total       -3.9 ps
+     Hold at FF   worst      1.9 ps   total        0.0 ps
+
+The repair at global route took 88 setup misses, led by the occasion
+combiner's rotation at -23.5 ps, to one at the ingest clock gate's enable
+(-0.3 ps in the repair's own count), and setup came out 30 ps better once
+routed and extracted, as the flow's notes lead one to expect. One hold miss
+of 3.9 ps at SS was left to the ECO round.
