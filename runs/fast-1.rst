@@ -117,5 +117,72 @@ routing had no overflow. The stage's own timing:
 The repair at global route took 88 setup misses, led by the occasion
 combiner's rotation at -23.5 ps, to one at the ingest clock gate's enable
 (-0.3 ps in the repair's own count), and setup came out 30 ps better once
-routed and extracted, as the flow's notes lead one to expect. One hold miss
-of 3.9 ps at SS was left to the ECO round.
+routed and extracted than at global route. One hold miss of 3.9 ps at SS was
+left to the ECO round.
+
+5. ECO round, finish and views
+==============================
+
+The ECO round (``flow/scripts/eco.tcl``) read the routed database with its
+SPEF, repaired the hold miss and routed clean at its first attempt, without a
+list of pins, in 26 minutes at 8 threads and 28.4 GB:
+
+.. code-block:: text
+
+   Routed database, route SPEF
+     setup at SS worst 23.8 ps, hold worst -3.9 ps
+   Cells new, resized or moved: 42
+   Router violations: 0
+   Antenna violations: 0
+   After the round, extracted
+     setup at SS worst 23.8 ps, hold worst 10.0 ps
+
+Fill, GDS and the views took 7 minutes. The built LEF abstract equals
+``views/tfoe_reduced_eco1.lef`` byte for byte, and the pin list passes
+``make pin-compare-fast`` against the tapeout level's (222 pins with the same
+direction, edge, layer and position, outline equal). Both were committed as
+``views/tfoe_fast.lef`` and ``views/tfoe_fast.pins``.
+
+The project's own checks on the grade:
+
+.. code-block:: text
+
+   Port registers on core_clk against the mean arrival of 298.2 ps
+   Port   Registers   Early ps    Late ps   Spread   Limit  Result
+   west          75       -2.2      +16.6     16.6    40.7  PASS
+   north         38      -23.0      +10.4     23.0    40.7  PASS
+
+   utilization            53.58%    56.0%  PASS
+   cell growth             0.70%    15.0%  PASS
+   SLVT share             11.88%    32.0%  PASS
+
+The clock report ran on the ECO database with its extracted SPEF, and the
+utilization script on the final database against the grade's own scan
+netlist. Cells take 10,757.9 um^2 and taps 182.7 um^2, against the plan's
+budget of about 11,650 um^2. ``make fast-checks`` passed: the scan shift
+through all 16 chains of the final netlist (15 core chains of 484 or 485
+flops, chain 15 of 81) with its fault case failing chain 7 alone, the chain
+comparison and its fault case, the four-state simulation, ECO 1's
+register-port reset bench on the grade's RTL and final netlist, and the pin
+comparison.
+
+6. Tapeout level rebuilt
+========================
+
+The ``[frozen]`` table compares the grade with ``tfoe_reduced_eco1``'s final
+database, so the reduced outline and ECO 1 were rebuilt in the same checkout,
+while the flow's shared scripts were being changed for the grade. The
+reduced outline's chain was started again from its floorplan by a later
+stage whose scripts had changed, and was stopped there, so its databases come
+from scripts of several commits. Against ``runs/release-1.0.sha256`` its
+floorplan, placement and clock-tree databases, routed DEF, SPEFs and final
+netlist and DEF are equal, while the global-route, routed, ECO and final
+databases differ, as in run route-red-t14 (``runs/memory.rst``, section 3):
+the routing is the same and a list that the DEF does not carry is not. The
+machine was loaded beyond the route's 8 threads while it ran. ECO 1's
+round on that start gave eco1-2's patch, SPEF, final DEF and netlist, and
+databases that differ in the same way. Its synthesis text netlist here is
+the one written before its ``src`` paths were put under ``build/``; a clean
+clone's, with the paths under ``build/``, equals the reference
+(``make build-hashes-eco1-synth`` in CI). The release 1.1 levels are held to
+their hashes by release 1.2's clean-checkout run, not by this one.
