@@ -70,7 +70,8 @@ PLACED_SDC   := constraints/tfoe_fast_placed.sdc
 REROUTE_SEED := fast
 PORT_SPREAD_LIMIT := 40.7
 PORT_GROUP_TARGET := 25.0
-export PORT_SPREAD_LIMIT PORT_GROUP_TARGET
+CLOCK_SINK_SLEW   := 60
+export PORT_SPREAD_LIMIT PORT_GROUP_TARGET CLOCK_SINK_SLEW
 else ifneq ($(GRADE),)
 $(error GRADE is empty or fast)
 endif

@@ -240,4 +240,7 @@ G6     Mutant 30 (report FIFO slot 2, one data bit) survives the locked     low 
        bench on the patched RTL                                                       mutant; the locked bench still lets it through               ``tests/`` and its fault case     module test
 G7     The port register spread was printed by the tree stage but not       low       the clock report runs on the tree's database in              ``make build-fast``               fixed
        checked before routing                                                         ``make build-fast`` and stops the build on a miss
+G8     A port branch moved by the group hangs straight on an upper tree     medium    the ECO round gives registers on a net that also drives      sign-off ``clocks``               see below
+       net: six output stage registers reached 62.5 ps of clock slew at               clock buffers, with clock slew over 60 ps at SS, a buffer
+       TT against 60 ps (sign-off run signoff-10)                                     of their own (``CLOCK_SINK_SLEW``)
 =====  ===================================================================  ========  ===========================================================  ================================  =================

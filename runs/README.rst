@@ -59,6 +59,12 @@ signoff-9    ECO 1               sign-off         +19.9      0         +9.1     
 release-1.1  base outline        sign-off         +40.6      0         +9.9       0         0      10,649
 release-1.1  reduced outline     sign-off         +20.2      0         +9.0       0         0      10,666
 release-1.1  ECO 1               sign-off         +19.9      0         +9.1       -         0      10,666
+fast-trial   tapeout RTL, 813.8  placement        +10.4      0         +7.2       0         -      10,623
+fast-1       speed grade         placement        +3.8       0         +8.2       0         -      10,686
+fast-1       speed grade         clock tree       +0.7       0         +6.4       -         -      -
+fast-1       speed grade         detailed route   +23.8      0         -3.9       0         0      -
+fast-1       speed grade         ECO              +23.8      0         +10.0      0         0      10,758
+signoff-10   speed grade         sign-off fail    +23.8      0         +9.9       0         0      10,758
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -67,7 +73,11 @@ place-4.rst, the clock tree, route and ECO runs, signoff-1.rst,
 signoff-2.rst, clean-1.rst, base-1.rst, signoff-5.rst, reduced-1.rst and
 signoff-6.rst, release-1.0.rst, eco1-1.rst (with signoff-7) and eco1-2.rst
 (with signoff-8 and signoff-9), and release-1.1.rst, the clean-checkout
-``make signoff`` of the three levels at commit 4eedf73. The memory plan and schedule of ``make
+``make signoff`` of the three levels at commit 4eedf73. The speed grade
+``tfoe_fast`` has fast-trial.rst, the tapeout RTL placed at 813.8 ps, and
+fast-1.rst, its build from the patched RTL to sign-off (with signoff-10),
+whose routed layout is in ``tfoe_fast.png``. From fast-trial on, hold at
+placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
 route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.
 release-1.0.sha256 and eco1-2.sha256 hold the hashes of those builds'

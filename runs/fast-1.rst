@@ -186,3 +186,38 @@ the one written before its ``src`` paths were put under ``build/``; a clean
 clone's, with the paths under ``build/``, equals the reference
 (``make build-hashes-eco1-synth`` in CI). The release 1.1 levels are held to
 their hashes by release 1.2's clean-checkout run, not by this one.
+
+7. Sign-off run signoff-10
+==========================
+
+Sign-off run signoff-10 (``--release``, 6 jobs) took 33 minutes and failed
+two checks:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 801 s
+           fail slew/func/TT: 62.486 ps (at most 60), u_report_quantizer/rpt_data[24]$_DFFE_PP_/CLK; 6 of 7347 pins over
+           fail slew/shift/TT: 62.486 ps (at most 60), u_report_quantizer/rpt_data[24]$_DFFE_PP_/CLK; 6 of 7347 pins over
+   FAIL  record       runs/signoff.csv has no row for tfoe_fast: run once with --record, and commit it
+   SIGNOFF FAIL tfoe_fast (not signed off): 29 passed; failed: clocks, record; not applicable: antenna, levels, faults
+
+Every other check passed, among them setup at SS (+23.8 ps, in the occasion
+combiner), hold at SS, TT and FF (+13.8, +14.8 and +9.9 ps), the port budgets
+(+34.9 ps from ``core_rst_n`` to ``rpt_valid``), port skew (34.7 ps against
+40.7 ps), IR drop (0.93%) and DRC, LVS, equivalence, crossings and
+``frozen``.
+
+The six pins and a seventh at 59.6 ps are output stage registers that the
+port group had moved onto ``clknet_5_17_0_core_clk_regs``, a net of the
+tree's fifth level that also drives eight clock buffers, so they hang on a
+long wire from the buffer at its root. The plan review had noted that a
+moved branch hangs straight from a tap. A faster driver does not cure it:
+with the root buffer made BUFx12 SLVT, BUFx16f or BUFx24 the worst pin still
+read 61.3, 59.9 and 59.3 ps at TT. The ECO round now looks for registers on
+a clock net that also drives clock buffers and whose clock slew at SS is over
+60 ps (``CLOCK_SINK_SLEW``, set for the grade alone; SS reads about 8% above
+TT), and gives them a BUFx8 of their own at their centroid, which the round
+then legalizes and routes like its other new cells. On this database it
+finds the one net and its seven registers, whose slew at SS falls from 67.5
+to 19 ps with placement estimates. The ``record`` row is written by the next
+sign-off run with ``--record``.

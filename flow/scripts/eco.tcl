@@ -108,8 +108,35 @@ set found [misses]
 set summary [list [describe "Routed database, route SPEF" $found]]
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
 
+# Registers hung straight on a clock net that also drives clock
+# buffers, as the speed grade's port group can leave them, see the long
+# wire of an upper tree level. Where their clock slew at SS is over
+# CLOCK_SINK_SLEW ps they get a buffer of their own beside them.
+# Sign-off holds clock pins to 60 ps at TT, where slews are about 8%
+# below SS.
+set splits [dict create]
+if {[info exists ::env(CLOCK_SINK_SLEW)]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        incr buffers
+        continue
+      }
+      if {![regexp {^(DFF|SDF)} [$master getName]]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max_rise] > $::env(CLOCK_SINK_SLEW)} { lappend slow $iterm }
+    }
+    if {$buffers > 0 && [llength $slow] > 0} { dict set splits [$net getName] $slow }
+  }
+}
+
 set needed [expr {[dict get $found slew] > 0 || [dict get $found capacitance] > 0 \
-                  || [dict get $found setup] || [dict get $found hold]}]
+                  || [dict get $found setup] || [dict get $found hold] || [dict size $splits] > 0}]
 
 if {!$needed} {
   lappend summary "No miss within the margins: no repair round"
@@ -136,6 +163,27 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -start_incremental
+
+dict for {name iterms} $splits {
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set dbu [$block getDefUnits]
+  set location [list [expr {$x / [llength $iterms] / double($dbu)}] [expr {$y / [llength $iterms] / double($dbu)}]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0] -net [get_nets $name] -load_pins $pins \
+    -location $location -buffer_name ${name}_split -net_name ${name}_split_net
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+}
+if {[dict size $splits] > 0} {
+  lappend summary "Clock branches split for sink slew: [dict size $splits], [llength [concat {*}[dict values $splits]]] registers"
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

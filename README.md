@@ -6,7 +6,8 @@ three transmission points against a reference point over 128 delay
 hypotheses, combines four occasions over 16 frequency hypotheses, refines each
 peak by parabolic interpolation, filters it per carrier and pair, and reports
 one 32-bit word per pair. It is one flat ASAP7 block with 16 SRAM macros,
-clocked at 1105.92 MHz, with a 245.76 MHz register port and full scan.
+clocked at 1105.92 MHz, with a 245.76 MHz register port and full scan. A
+speed grade of the tapeout block, `tfoe_fast`, runs its core at 1228.8 MHz.
 
 ![Routed layout of the reduced outline, release 1.0](runs/tfoe_reduced.png)
 
@@ -25,7 +26,11 @@ reduced outline `tfoe_reduced`, whose east edge moves in by 4% of W to
 reduced outline, `tfoe_reduced_eco1`, which goes to tapeout in its place: it
 clears the register port's held request with the reset pin, so that no
 request sampled after `reg_rst_n` falls is executed (doc/interface.rst,
-section 1.3). The base outline stays at release 1.0.
+section 1.3). The base outline stays at release 1.0. The speed grade
+`tfoe_fast`, planned as release 1.2, is the tapeout level closed with
+`core_clk` at 813.8 ps (1228.8 MHz) as a drop-in macro with the same outline,
+pins, port budgets and cycle targets; its RTL adds an output stage at the
+report port (doc/spec.rst, section 11).
 
 The table gives each target of the specification against the measurement of
 release 1.1, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of the
