@@ -167,6 +167,7 @@ had estimated 4 hours 50 minutes to 5 hours 5 minutes.
 |---|---|---|---|
 | 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
 | 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
+| 1.2 | - | - | not run: the clean-checkout `make signoff-grade SIGNOFF_ARGS=--release` of the speed grade and the levels that its `[frozen]` table starts from is the next run; run fast-1 built and signed off the grade in the development checkout ([runs/fast-1.rst](runs/fast-1.rst)) |
 
 ## Open items
 
