@@ -214,16 +214,16 @@ under six sink patterns and repeated resets, and failed on two broken copies.
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
 =====  ===================================================================  ========  ===========================================================  ================================  =================
-F1     The furthest west port register lands at +43.7 ps in the released    high      after the tree, a branch of port registers more than 25 ps   ``scripts/clock_report.tcl`` on   see below
+F1     The furthest west port register lands at +43.7 ps in the released    high      after the tree, a branch of port registers more than 25 ps   ``scripts/clock_report.tcl`` on   covered
        tree, over 5% of the grade's period (40.7 ps)                                  off the mean moves to the tree driver that centres it; the   the tree's and the final
                                                                                       spread is checked on the tree's database                     database; sign-off port skew
-F2     ECO 1's request hold register has an asynchronous clear and no       high      the scan stage keeps it in chain 15 behind a mux on          ``make chain-compare-fast`` and   see below
+F2     ECO 1's request hold register has an asynchronous clear and no       high      the scan stage keeps it in chain 15 behind a mux on          ``make chain-compare-fast`` and   covered
        scan twin, so the grade's scan stage would drop it from chain 15               ``scan_en`` (``SCAN_MUX_FLOPS``)                             its fault; ``make
                                                                                                                                                    scan-shift-fast``
 F3     The SRAM clock pins lead by about 60 ps, which placement with ideal  medium    the placed SDC puts -60 ps on the macro clock pins and       ``make fast-placed-report``       covered
        clocks cannot see                                                              their gates and groups their inputs                          (SRAM group); the tree stage's
                                                                                                                                                    report
-F4     56% leaves 981 um^2 above release 1.1 for all growth                 medium    placed utilization reported with release 1.1's growth of     ``make fast-placed-report``;      see below
+F4     56% leaves 981 um^2 above release 1.1 for all growth                 medium    placed utilization reported with release 1.1's growth of     ``make fast-placed-report``;      covered
                                                                                       392 um^2; Vt before sizing                                   ``scripts/utilization.tcl``
 G1     The enables of the unit clock gates are not modelled while clocks    high      not modelled; the tree stage's repair takes them with real   the tree stage's repair and its   met, model not
        are ideal: the ingest gate's clock leads its registers by about                clocks                                                       report; sign-off ``slack``        changed
@@ -240,7 +240,18 @@ G6     Mutant 30 (report FIFO slot 2, one data bit) survives the locked     low 
        bench on the patched RTL                                                       mutant; the locked bench still lets it through               ``tests/`` and its fault case     module test
 G7     The port register spread was printed by the tree stage but not       low       the clock report runs on the tree's database in              ``make build-fast``               fixed
        checked before routing                                                         ``make build-fast`` and stops the build on a miss
-G8     A port branch moved by the group hangs straight on an upper tree     medium    the ECO round gives registers on a net that also drives      sign-off ``clocks``               see below
+G8     A port branch moved by the group hangs straight on an upper tree     medium    the ECO round gives registers on a net that also drives      sign-off ``clocks``               fixed
        net: six output stage registers reached 62.5 ps of clock slew at               clock buffers, with clock slew over 60 ps at SS, a buffer
        TT against 60 ps (sign-off run signoff-10)                                     of their own (``CLOCK_SINK_SLEW``)
 =====  ===================================================================  ========  ===========================================================  ================================  =================
+
+The rows rest on run fast-1 (``runs/fast-1.rst``), built in the development
+checkout. F1: the port registers lay between -23.0 and +17.2 ps of the mean
+on the extracted ECO database, against 40.7 ps, and sign-off's port skew
+passed. F2: chain 15 has release 1.1's 81 flops in its order, and the scan
+shift passed through all 16 chains of the final netlist. F4: placed
+utilization was 52.51%, about 53.6% with release 1.1's growth, and the final
+database 53.58% with 10,758 um^2 of cells. G8 was found by sign-off run
+signoff-10, not by the review, whose remark on F1 had named the cause; the
+ECO round's buffer cleared it in the next sign-off run. The covers hold for
+that build; release 1.2's clean-checkout run has not been made.

@@ -16,6 +16,23 @@ tfoe,setup_slack_ns,0.040559
 tfoe,synth_cells,81753
 tfoe,timed_endpoints,31064
 tfoe,wire_length_um,369500
+tfoe_fast,bench_occasion_cycles,45359
+tfoe_fast,bench_passes,19
+tfoe_fast,bench_report_latency,45424
+tfoe_fast,cell_area_um2,10758.1
+tfoe_fast,core_area_um2,40947.4
+tfoe_fast,die_area_um2,41278.1
+tfoe_fast,excepted_endpoints,396
+tfoe_fast,exceptions,18
+tfoe_fast,hold_slack_ns,0.010001
+tfoe_fast,max_delays_ns,4.8828
+tfoe_fast,period_ns,0.8138
+tfoe_fast,power_mw,72.0769
+tfoe_fast,report_latency_margin,1648
+tfoe_fast,setup_slack_ns,0.023826
+tfoe_fast,synth_cells,82189
+tfoe_fast,timed_endpoints,31471
+tfoe_fast,wire_length_um,376855
 tfoe_reduced,bench_occasion_cycles,45359
 tfoe_reduced,bench_passes,19
 tfoe_reduced,bench_report_latency,45422

@@ -106,17 +106,20 @@ of SIGNOFF PASS counts as signed off.
 make test
 ```
 
-It runs the model tests, `signoff run signoff/tfoe.toml --only
-lock,design,bench,coverage,mutants`, the same run with `--only
-lock,design,bench` on ECO 1's patched RTL, the flow through global placement
-of both outlines with the floorplan and scan plan check, `signoff run
---early` on every level (both outlines at global placement, ECO 1 on its
-patched synthesis), the floorplan check's fault case on both outlines, the
-pin comparisons with their fault cases, the build-hash check's fault case,
-and the scan-shift, four-state and register-port reset simulations with their
-fault cases, the last on release 1.0's RTL and on ECO 1's. CI runs it through
-`.ci/run`, which took 21 minutes from a clean clone of commit adf71de without
-HOME on the machine below.
+It runs the model tests and the report quantizer's module test, `signoff run
+signoff/tfoe.toml --only lock,design,bench,coverage,mutants`, the same run
+with `--only lock,design,bench` on ECO 1's and on the speed grade's patched
+RTL, the flow through global placement of both outlines with the floorplan
+and scan plan check, the speed grade's synthesis and scan stage, `signoff run
+--early` on every level (both outlines at global placement, ECO 1 and the
+speed grade on their patched synthesis), the floorplan check's fault case on
+both outlines, the pin comparisons with their fault cases, the build-hash
+checks of ECO 1's synthesis and their fault cases, the speed grade's chain 15
+against release 1.1's with its fault case, and the scan-shift, four-state and
+register-port reset simulations with their fault cases, the last on release
+1.0's RTL, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
+which took 15 minutes from a clean clone of commit a26d9c8 without HOME, on
+the machine below while an ECO round ran beside it.
 
 ## Flow
 
@@ -124,19 +127,26 @@ Every target builds the base outline, or the reduced one with
 `OUTLINE=reduced`, which starts from the base outline's scan netlist. ECO 1
 is `OUTLINE=reduced ECO=eco1`: it applies `eco/tfoe_eco1.patch` to a copy of
 `rtl/` and `tb/`, synthesizes the copy, and edits the reduced outline's final
-database (`flow/eco1.mk`).
+database (`flow/eco1.mk`). The speed grade is `GRADE=fast OUTLINE=reduced`:
+it applies ECO 1's patch and `eco/tfoe_fast.patch` to a copy, synthesizes and
+scans it at 813.8 ps, and runs the shared stages from the floorplan on in
+`build/tfoe_fast` (`flow/fast.mk`).
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, scan insertion, floorplan and placement |
 | `make finish` | clock tree, routing, ECO, fill and GDS |
 | `make OUTLINE=reduced ECO=eco1 finish` | ECO 1: patched synthesis, patch, ECO stage, fill and GDS |
+| `make fast-trial` | the tapeout RTL synthesized and placed at 813.8 ps, with the placed report |
+| `make build-fast` | the speed grade from its patched RTL to fill, GDS and views, with the clock report on its tree |
+| `make signoff-grade` | release 1.2: the speed grade and the levels that its `[frozen]` table starts from, its sign-off, its own checks and the hashes of the rebuilt release 1.1 levels |
 | `make views` | hand-off views: GDS, LEF, pin list, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | both outlines and ECO 1: every stage, the views, the sign-off command and the project's own checks |
+| `make signoff` | both outlines, ECO 1 and the speed grade: every stage, the views, the sign-off command and the project's own checks |
 | `make early` | sign-off's early run on the placed database |
 | `make check-floorplan` | placed database held to the floorplan and scan plan |
 | `make pin-compare`, `make pin-compare-eco1` | the two outlines' pin lists compared; ECO 1's against the reduced outline's |
 | `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
+| `make fast-checks` | the speed grade's own checks: scan shift, chain 15 against release 1.1, four-state, register-port reset, pins against the tapeout level |
 | `make model-compare` | the SS model against flat timing on port paths |
 | `make build-hashes`, `make build-hashes-eco1` | the build's netlists and databases against release 1.0's (`runs/release-1.0.sha256`) and ECO 1's against run eco1-2's (`runs/eco1-2.sha256`) |
 | `make density-map` | placement density in 10 um bins and in the north band |
@@ -161,6 +171,19 @@ cores and 47 GB ([runs/release-1.1.rst](runs/release-1.1.rst), with the
 gate's timeline); the plan in [runs/memory.rst](runs/memory.rst), section 6,
 had estimated 4 hours 50 minutes to 5 hours 5 minutes.
 
+With the speed grade, `make signoff` builds and signs off four levels. From
+the stage times of run fast-1 ([runs/fast-1.rst](runs/fast-1.rst)), the grade
+adds its route round (45 minutes) and ECO round (26 to 27 minutes), which take
+turns on the pool with the other levels' rounds, and its sign-off run of 6
+jobs (33 minutes), which fits beside no other sign-off run; its synthesis,
+placement, clock tree and views (about 25 minutes) run beside the other
+rounds. The four levels would therefore take about 6 hours 15 minutes on the
+same machine, an estimate that no run has measured. Release 1.2 is the
+shorter `make signoff-grade`: the base outline's synthesis and scan, the
+reduced outline and ECO 1 to their final databases, and the grade, about 4
+hours by the same stage times (five router rounds in turn, 155 minutes in
+this session's builds).
+
 ## Releases
 
 | Release | Commit | Date | Result |
@@ -171,35 +194,66 @@ had estimated 4 hours 50 minutes to 5 hours 5 minutes.
 
 ## Open items
 
-`signoff/pending` holds no row. The router takes 14 threads in the stages
-that gave release 1.0's databases byte for byte at 14 threads; the reduced
-outline's route did not (a 274-entry list in its database held 273, with the
-DEF equal) and keeps 8 threads. `make build-hashes-eco1` fails on release
-1.1's build: the text netlist of ECO 1's synthesis differs from run eco1-2's
-in the paths of its `src` attributes alone, since eco1-2 was built in another
-folder, while every database of ECO 1 is equal (section 3 of
-[runs/release-1.1.rst](runs/release-1.1.rst)).
+`signoff/pending` holds no row. Release 1.2 has not been run: the speed
+grade was built and signed off in the development checkout (run fast-1),
+while the shared flow scripts were being changed for it, and the
+clean-checkout `make signoff-grade SIGNOFF_ARGS=--release` that makes it a
+release, with the hashes of the release 1.1 levels that it rebuilds
+(`make build-hashes-grade`), is the next run. The grade is not a release
+until then.
+
+The shared scripts changed for the grade only where the release 1.1 levels
+keep their output: the core period became a variable of the mode SDCs, and
+synthesis takes the ABC period from the command line. A clean clone's
+synthesis and scan of the base outline equal release 1.0's hashes (4 of 4),
+and ECO 1's synthesis equals run eco1-2's (3 of 3, `make
+build-hashes-eco1-synth` in CI). The reduced outline and ECO 1, rebuilt in
+the development checkout from scripts of several commits and on a loaded
+machine, gave release 1.0's and eco1-2's DEF, SPEF and netlists, while their
+global-route, routed, ECO and final databases differ as in run route-red-t14,
+one list that the DEF does not carry ([runs/fast-1.rst](runs/fast-1.rst),
+section 6). The router takes 14 threads in the stages that gave release
+1.0's databases byte for byte at 14 threads; the reduced outline's route did
+not and keeps 8. `make build-hashes-eco1` failed on release 1.1's build
+because ECO 1's synthesis netlist carried the build link's target in its
+`src` paths; the paths are now written under `build/`, and the reference line
+of that netlist was renewed with the reason in `runs/eco1-2.sha256`.
+
+The speed grade's placed SDC models the SRAM clock lead as -60 ps on the
+macro clock pins and on their gates, though the gates lead by 60 ps plus
+their own delay, and it does not model the unit clock gates' enables, which
+the clock-tree stage's repair met instead (findings G1 and G4 in
+[doc/design_review.rst](doc/design_review.rst)). The port group of the
+clock-tree stage hangs a moved branch straight on a tree net; the ECO round
+buffers registers whose clock slew that leaves too high (G8). The locked
+bench lets mutant 30 of the grade's draw through, which the report
+quantizer's module test catches, and the bench never reads
+STATUS.REPORTING. ECO 1's register-port reset bench keeps its 904.2 ps
+window on the grade, whose window is 813.8 ps; in zero delay the clear acts
+at once, so the window rests on the sign-off timing of the pin's path.
 
 Finding L7, a register request executed after `reg_rst_n` falls, is closed
-on ECO 1; the two outlines of release 1.0 keep it, as the interface
-description says. Release 1.0's reduced ECO round needs the two pins of run reduced-1
-(`flow/eco_reroute_pins.reduced`) to pass DRT-1231. The stopped pins were far
-from the round's new cells, on nets that it did not touch, and had access
-points, so the cause was not found ([runs/eco1-1.rst](runs/eco1-1.rst)). ECO
-1's own stage routed clean at its first attempt without a list. The base
-outline's grid runs an M5 strap pair and the ends of the M6 straps into the
-east strip (finding L6 in [doc/design_review.rst](doc/design_review.rst)). In
-the reduced outline and in ECO 1 the furthest west port register sits +43.8
-and +43.7 ps from the mean clock arrival, just inside the 45 ps limit.
+on ECO 1 and the speed grade; the two outlines of release 1.0 keep it, as the
+interface description says. Release 1.0's reduced ECO round needs the two
+pins of run reduced-1 (`flow/eco_reroute_pins.reduced`) to pass DRT-1231.
+The stopped pins were far from the round's new cells, on nets that it did
+not touch, and had access points, so the cause was not found
+([runs/eco1-1.rst](runs/eco1-1.rst)). ECO 1's stage and both of the speed
+grade's ECO rounds routed clean at their first attempt without a list. The
+base outline's grid runs an M5 strap pair and the ends of the M6 straps into
+the east strip (finding L6 in [doc/design_review.rst](doc/design_review.rst)).
+In the reduced outline and in ECO 1 the furthest west port register sits
++43.8 and +43.7 ps from the mean clock arrival, just inside their 45 ps
+limit.
 
 The register-port reset bench of ECO 1 works in zero-delay simulation, so the
-904.2 ps window rests on the sign-off timing of the clear path, and the
-bench cannot tell an asynchronous clear from one at the next edge (section 7
-of [doc/verification.rst](doc/verification.rst)). When the clear lands, the
+window rests on the sign-off timing of the clear path, and the bench cannot
+tell an asynchronous clear from one at the next edge (section 7 of
+[doc/verification.rst](doc/verification.rst)). When the clear lands, the
 held fields' load enable changes without a `reg_clk` edge; its paths are
-bounded by the reset pins' 904.2 ps, and the fields reload only what the host
-must hold, but no test shows the absence of a glitch there. The Liberty
-models leave out the block's timing derates, as `make model-compare` shows in
-its derated column, and the SRAMs' figures are estimates (section 9 of
-[doc/integration.rst](doc/integration.rst)). The sign-off tool needs one list
-of open items, so there is no `tb/pending`.
+bounded by the reset pins' one core period, and the fields reload only what
+the host must hold, but no test shows the absence of a glitch there. The
+Liberty models leave out the block's timing derates, as `make model-compare`
+shows in its derated column, and the SRAMs' figures are estimates (section 9
+of [doc/integration.rst](doc/integration.rst)). The sign-off tool needs one
+list of open items, so there is no `tb/pending`.
