@@ -221,3 +221,53 @@ then legalizes and routes like its other new cells. On this database it
 finds the one net and its seven registers, whose slew at SS falls from 67.5
 to 19 ps with placement estimates. The ``record`` row is written by the next
 sign-off run with ``--record``.
+
+8. ECO round again and sign-off run signoff-11
+==============================================
+
+The ECO round ran again from the same routed database with
+``CLOCK_SINK_SLEW`` set, and found the one net and its seven registers:
+
+.. code-block:: text
+
+   Clock branches split for sink slew: 1, 7 registers
+   Cells new, resized or moved: 43
+   Nets whose wires were destroyed: 43 (0 of neighboring cells, 0 named after a DRT-1231 stop)
+   Router violations: 0
+   Antenna violations: 0
+   After the round, extracted
+     setup at SS worst 23.8 ps, hold worst 10.0 ps
+
+It took 27 minutes and routed clean at its first attempt. The port registers
+then lay between -2.2 and +16.6 ps west and -23.0 and +17.2 ps north of the
+mean, on the extracted database. A sign-off run with ``--release`` and
+``--record`` together is refused (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), so run
+signoff-11 wrote the record without ``--release``, in 32 minutes:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 464 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tfoe_fast: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures, and those of signoff-10 where they differ:
+
+==============================  ======================  ======================
+Figure                          signoff-10              signoff-11
+==============================  ======================  ======================
+Setup at SS, TT and FF          +23.8, +115.4, +156.1   +23.8, +115.4, +156.9
+                                ps                      ps
+Hold at SS, TT and FF           +13.8, +14.8, +9.9 ps   +13.8, +14.7, +10.0 ps
+Worst port budget               +34.9 ps                +34.9 ps
+Port skew at SS                 34.7 ps                 34.7 ps
+Clock pin slew at TT            62.5 ps, 6 pins over    44.7 ps
+Power on the workload           72.07 mW                72.08 mW
+Static IR drop                  0.93% (6.5 mV)          0.93% (6.5 mV)
+Cell area                       10,758 um^2             10,758 um^2
+Coverage, lines and branches    99.5%, 97.9%            99.5%, 97.9%
+Mutants caught                  28 of 30, 18 of 20      28 of 30, 18 of 20
+==============================  ======================  ======================
+
+The project's checks in the same make target passed: utilization 53.58%,
+the clock report, and the SS model against flat timing.

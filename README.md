@@ -39,27 +39,29 @@ Its figures for the two outlines equal release 1.0's, and the two outlines'
 netlists and databases equal release 1.0's byte for byte; ECO 1's equal those
 of run eco1-2 and its sign-off run signoff-9 ([runs/eco1-2.rst](runs/eco1-2.rst)).
 Sign-off figures are the sign-off command's, and the others come from the
-project's own checks in the same run.
+project's own checks in the same run. The speed grade's column is run fast-1
+in the development checkout, with sign-off run signoff-11
+([runs/fast-1.rst](runs/fast-1.rst)); it is not yet a release.
 
-| Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` |
-| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2 |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) | +20.2 ps (TT +133.5, FF +194.9) | +19.9 ps (TT +135.4, FF +194.6) |
-| Hold at SS, TT and FF, both modes | not negative | +18.6, +13.9, +9.9 ps | +22.5, +16.0, +9.0 ps | +22.5, +16.4, +9.1 ps |
-| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (bench `workload`) | 45,359 | 45,359 |
-| Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | same netlist | 1,646 |
-| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 | same netlist | 81,754 synthesized from the patched RTL |
-| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% | 53.33% | 53.33% |
-| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.35% | 0.51% | 0.51% |
-| SLVT share of cells | at most 32% | 11.47% | 11.43% | 11.43% |
-| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north | +3.3 to +43.8 ps west, +15.8 to +24.6 ps north | +3.2 to +43.7 ps west, +15.9 to +24.2 ps north |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Slew at every pin | at most 320 ps | no pin over the limit | no pin over the limit | no pin over the limit |
-| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW |
-| Pins kept (north, west, south, notch; east order) | unchanged | reference | ports, logic and pins kept (`frozen`); 144 pins unchanged, 78 east pins on the new edge in the same order (`make pin-compare` on the two built lists) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) |
-| Line and branch coverage | at least 90% | 99.5% and 98.1% | same RTL and bench | 99.5% and 98.1% on the patched RTL |
-| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | 97% and 90% | 97% and 90% on the patched RTL |
+| Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` (run fast-1) |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 30 checks (signoff-11, `--record`); `--release`: see run fast-1 |
+| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2 | 41,278 um^2, outline kept (`frozen`) |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) | +20.2 ps (TT +133.5, FF +194.9) | +19.9 ps (TT +135.4, FF +194.6) | at 1228.8 MHz: +23.8 ps (TT +115.4, FF +156.9) |
+| Hold at SS, TT and FF, both modes | not negative | +18.6, +13.9, +9.9 ps | +22.5, +16.0, +9.0 ps | +22.5, +16.4, +9.1 ps | +13.8, +14.7, +10.0 ps |
+| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (bench `workload`) | 45,359 | 45,359 | 45,359 |
+| Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | same netlist | 1,646 | 45,424 - 43,776 = 1,648 |
+| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 | same netlist | 81,754 synthesized from the patched RTL | 82,189 synthesized from the patched RTL |
+| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% | 53.33% | 53.33% | 53.58% |
+| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.35% | 0.51% | 0.51% | 0.70% (from its own scan netlist) |
+| SLVT share of cells | at most 32% | 11.47% | 11.43% | 11.43% | 11.88% |
+| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north | +3.3 to +43.8 ps west, +15.8 to +24.6 ps north | +3.2 to +43.7 ps west, +15.9 to +24.2 ps north | -2.2 to +16.6 ps west, -23.0 to +17.2 ps north (limit 40.7 ps) |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Slew at every pin | at most 320 ps | no pin over the limit | no pin over the limit | no pin over the limit | no pin over the limit; clock pins at most 44.7 ps at TT (limit 60 ps) |
+| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW | 0.93% (6.5 mV) at 72.1 mW, 2.23 and 1.34 mW per SRAM |
+| Pins kept (north, west, south, notch; east order) | unchanged | reference | ports, logic and pins kept (`frozen`); 144 pins unchanged, 78 east pins on the new edge in the same order (`make pin-compare` on the two built lists) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
+| Line and branch coverage | at least 90% | 99.5% and 98.1% | same RTL and bench | 99.5% and 98.1% on the patched RTL | 99.5% and 97.9% on the patched RTL |
+| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | 97% and 90% | 97% and 90% on the patched RTL | 93% (28 of 30) and 90% (18 of 20) on the patched RTL |
 
 ECO 1 has targets of its own, set from the patch, which the sign-off command
 measures against the reduced outline's final database. The cell targets were
