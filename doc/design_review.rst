@@ -253,5 +253,6 @@ shift passed through all 16 chains of the final netlist. F4: placed
 utilization was 52.51%, about 53.6% with release 1.1's growth, and the final
 database 53.58% with 10,758 um^2 of cells. G8 was found by sign-off run
 signoff-10, not by the review, whose remark on F1 had named the cause; the
-ECO round's buffer cleared it in the next sign-off run. The covers hold for
+ECO round's buffer cleared it in sign-off runs signoff-11 and signoff-12,
+the last with ``--release``. The covers hold for
 that build; release 1.2's clean-checkout run has not been made.

@@ -67,6 +67,7 @@ fast-1       speed grade         ECO              +23.8      0         +10.0    
 signoff-10   speed grade         sign-off fail    +23.8      0         +9.9       0         0      10,758
 fast-1       speed grade         ECO, again       +23.8      0         +10.0      0         0      10,758
 signoff-11   speed grade         sign-off         +23.8      0         +10.0      0         0      10,758
+signoff-12   speed grade         sign-off         +23.8      0         +10.0      0         0      10,758
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -77,8 +78,8 @@ signoff-6.rst, release-1.0.rst, eco1-1.rst (with signoff-7) and eco1-2.rst
 (with signoff-8 and signoff-9), and release-1.1.rst, the clean-checkout
 ``make signoff`` of the three levels at commit 4eedf73. The speed grade
 ``tfoe_fast`` has fast-trial.rst, the tapeout RTL placed at 813.8 ps, and
-fast-1.rst, its build from the patched RTL to sign-off (with signoff-10 and
-signoff-11),
+fast-1.rst, its build from the patched RTL to sign-off (with signoff-10 to
+signoff-12),
 whose routed layout is in ``tfoe_fast.png``. From fast-trial on, hold at
 placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,

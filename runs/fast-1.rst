@@ -271,3 +271,19 @@ Mutants caught                  28 of 30, 18 of 20      28 of 30, 18 of 20
 
 The project's checks in the same make target passed: utilization 53.58%,
 the clock report, and the SS model against flat timing.
+
+9. Sign-off run signoff-12
+==========================
+
+Run signoff-12 judged the same build with ``--release``, in 32 minutes, and
+compared its figures with the row that signoff-11 wrote:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tfoe_fast: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal signoff-11's. The utilization script and the clock report
+in the same make target passed again. The grade is signed off on this build
+of the development checkout; release 1.2, the clean-checkout run of
+``make signoff-grade SIGNOFF_ARGS=--release``, has not been made.

@@ -40,12 +40,12 @@ netlists and databases equal release 1.0's byte for byte; ECO 1's equal those
 of run eco1-2 and its sign-off run signoff-9 ([runs/eco1-2.rst](runs/eco1-2.rst)).
 Sign-off figures are the sign-off command's, and the others come from the
 project's own checks in the same run. The speed grade's column is run fast-1
-in the development checkout, with sign-off run signoff-11
+in the development checkout, with sign-off runs signoff-11 and signoff-12
 ([runs/fast-1.rst](runs/fast-1.rst)); it is not yet a release.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` (run fast-1) |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 30 checks (signoff-11, `--record`); `--release`: see run fast-1 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` (signoff-12) |
 | Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2 | 41,278 um^2, outline kept (`frozen`) |
 | Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) | +20.2 ps (TT +133.5, FF +194.9) | +19.9 ps (TT +135.4, FF +194.6) | at 1228.8 MHz: +23.8 ps (TT +115.4, FF +156.9) |
 | Hold at SS, TT and FF, both modes | not negative | +18.6, +13.9, +9.9 ps | +22.5, +16.0, +9.0 ps | +22.5, +16.4, +9.1 ps | +13.8, +14.7, +10.0 ps |
@@ -192,7 +192,7 @@ this session's builds).
 |---|---|---|---|
 | 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
 | 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
-| 1.2 | - | - | not run: the clean-checkout `make signoff-grade SIGNOFF_ARGS=--release` of the speed grade and the levels that its `[frozen]` table starts from is the next run; run fast-1 built and signed off the grade in the development checkout ([runs/fast-1.rst](runs/fast-1.rst)) |
+| 1.2 | - | - | not run: the clean-checkout `make signoff-grade SIGNOFF_ARGS=--release` of the speed grade and the levels that its `[frozen]` table starts from is the next run; run fast-1 built the grade in the development checkout, and its sign-off run signoff-12 gave SIGNOFF PASS with `--release` (31 checks) ([runs/fast-1.rst](runs/fast-1.rst)) |
 
 ## Open items
 
