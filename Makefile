@@ -102,16 +102,14 @@ MEMORY_STAGE   := 3
 OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
 
 # The route and ECO rounds run alone in memory, so the router takes 14
-# threads where its stage gave release 1.0's database byte for byte at
-# 14 threads as at 8. The reduced outline's route did not, and keeps 8
-# (runs/memory.rst, section 3).
+# threads (runs/memory.rst, section 3).
 ROUTE_THREADS_route_tfoe            := 14
-ROUTE_THREADS_route_tfoe_reduced    := 8
+ROUTE_THREADS_route_tfoe_reduced    := 14
 ROUTE_THREADS_eco_tfoe              := 14
 ROUTE_THREADS_eco_tfoe_reduced      := 14
 ROUTE_THREADS_eco_tfoe_reduced_eco1 := 14
-ROUTE_THREADS_route_tfoe_fast       := 8
-ROUTE_THREADS_eco_tfoe_fast         := 8
+ROUTE_THREADS_route_tfoe_fast       := 14
+ROUTE_THREADS_eco_tfoe_fast         := 14
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS_$(1)_$(NAME))
 OPENROAD      = $(MEMORY_GATE) --gb $(MEMORY_STAGE) --name $(NAME)-$(notdir $@) -- $(OPENROAD_RUN)
 
@@ -138,7 +136,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
         check-floorplan check-floorplan-fault density-map test test-function test-early \
         test-checks test-eco1 ci-flow-base ci-flow-reduced early-base early-reduced early-eco1 scan-shift scan-shift-fault four-state four-state-fault reg-reset reg-reset-fault ci-flows \
         pin-compare pin-compare-fault pin-compare-eco1 pin-compare-eco1-fault \
-        build-hashes build-hashes-eco1 build-hashes-fault \
+        build-hashes build-hashes-record build-hashes-fault \
         build-hashes-eco1-synth build-hashes-eco1-fault
 
 # --------------------------------------------------------------
@@ -316,22 +314,26 @@ pin-compare-eco1-fault:
 # Build hashes
 # --------------------------------------------------------------
 
-# Release 1.0's stages are unchanged, so a rebuild must give its
-# netlists and databases byte for byte (runs/release-1.0.sha256).
-build-hashes:
-	python3 scripts/build_hashes.py --levels tfoe tfoe_reduced --check runs/release-1.0.sha256
+# A rebuild of the same commit must give the netlists and databases of
+# the run that HASH_LIST records, byte for byte. A run without such a
+# list writes one for its record.
+HASH_LIST   ?= runs/refine-1.sha256
+HASH_RECORD := build/hashes/levels.sha256
 
-# ECO 1 against run eco1-2, for the release record. It may differ
-# without failing a release, since ECO 1 is signed off on its own.
-build-hashes-eco1:
-	python3 scripts/build_hashes.py --levels tfoe_reduced_eco1 --check runs/eco1-2.sha256
+build-hashes:
+	python3 scripts/build_hashes.py --check $(HASH_LIST)
+
+build-hashes-record:
+	mkdir -p $(dir $(HASH_RECORD))
+	python3 scripts/build_hashes.py > $(HASH_RECORD).part
+	mv $(HASH_RECORD).part $(HASH_RECORD)
 
 # ECO 1's synthesis alone, which CI builds: its netlists must not
 # depend on where the checkout or its build folder lie.
 ECO1_SYNTH_FILES := $(addprefix tfoe_reduced_eco1/synth/,1_synth.v 1_synth.odb flat.v)
 
 build-hashes-eco1-synth:
-	python3 scripts/build_hashes.py --files $(ECO1_SYNTH_FILES) --check runs/eco1-2.sha256
+	python3 scripts/build_hashes.py --files $(ECO1_SYNTH_FILES) --check $(HASH_LIST)
 
 # ECO 1's netlist with its src paths through a build link elsewhere, as
 # before they were written under build/, must fail on that file alone.
@@ -345,7 +347,7 @@ build-hashes-eco1-fault:
 	  build/tfoe_reduced_eco1/synth/1_synth.v > $(HASH_FAULT_ECO1)/root/tfoe_reduced_eco1/synth/1_synth.v
 	! python3 scripts/build_hashes.py --root $(HASH_FAULT_ECO1)/root \
 	  --files tfoe_reduced_eco1/synth/1_synth.v tfoe_reduced_eco1/synth/1_synth.odb \
-	  --check runs/eco1-2.sha256 | tee $(HASH_FAULT_ECO1)/check.log
+	  --check $(HASH_LIST) | tee $(HASH_FAULT_ECO1)/check.log
 	grep -q "^FAIL  tfoe_reduced_eco1/synth/1_synth.v: differs" $(HASH_FAULT_ECO1)/check.log
 	grep -q "^PASS  tfoe_reduced_eco1/synth/1_synth.odb" $(HASH_FAULT_ECO1)/check.log
 

@@ -182,9 +182,10 @@ Reset         At the ports                                                Inside
 ============  ==========================================================  ==================================================
 core_rst_n    ``est_ready`` and ``rpt_valid`` fall with the pin, so no    every core register is reset, the set in flight
               transfer completes at or after the edge where reset is      and the report FIFO are dropped, and every filter
-              applied. A register request is not acknowledged during      state becomes invalid
-              the reset and is executed once afterwards, on the reset
-              values. A set may start in the first cycle after release.
+              applied. A register request that meets the reset has the    state becomes invalid
+              outcome given in the TFOE ports and registers document,
+              section 3. A set can start in the first cycle in which
+              ``est_ready`` is high.
 reg_rst_n     ``reg_ack`` falls with the pin. In release 1.1 no request   the core keeps running; a write already taken by
               first sampled more than 904.2 ps after the fall is          the core completes intact or does not happen
               executed; in release 1.0 one first sampled at either of
@@ -193,9 +194,12 @@ reg_rst_n     ``reg_ack`` falls with the pin. In release 1.1 no request   the co
               new request.
 ============  ==========================================================  ==================================================
 
-The internal reset of each domain is asserted with the pin and released on
-the second clock edge after the pin rises. In ``test_mode`` the pins bypass
-their synchronizers.
+The gates on ``est_ready``, ``rpt_valid`` and ``reg_ack`` close with the pin
+and open again on the second rising edge of the clock after the pin rises. The
+reset ends on the fourth rising edge after the pin rises, where the internal
+reset is released (TFOE specification, section 6.2). ``est_ready`` can rise on
+the next ``core_clk`` edge, and a beat offered before then waits. In
+``test_mode`` the pins bypass their synchronizers.
 
 7. Power
 ========

@@ -64,7 +64,8 @@ are both 1. The source must hold the beat and ``est_valid`` until the beat is
 accepted. ``est_ready`` can fall in any cycle, and is low from the final beat
 of an occasion until the correlation of that occasion has read the snapshot
 store. While ingest discards beats after a framing error, it accepts one beat
-every cycle.
+every cycle, except in the cycle after an error on a beat that would have
+ended an occasion, in which ``est_ready`` is low.
 
 1.2 Report port
 ---------------
@@ -90,12 +91,12 @@ The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the
 rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four
 ``reg_clk`` cycles to be acknowledged, and ``reg_ack`` falls about four cycles
 after ``reg_req``. Each reset pin must stay low for at least three cycles of
-its clock. While the core
-is in reset, a request is not acknowledged. It is executed once after the core
-leaves reset, on the registers' reset values. ``reg_ack`` falls with
+its clock, and the reset of a domain ends on the fourth rising edge of its
+clock after the pin rises (specification, section 6.2). The outcome of a
+request that meets a core reset is given in section 3. ``reg_ack`` falls with
 ``reg_rst_n`` and stays low while the register port is in reset. ``reg_irq``
-is low from the third ``reg_clk`` rising edge after the fall until the reset
-ends.
+is low from the third ``reg_clk`` rising edge after the pin falls, and can
+rise again from the sixth after the pin rises.
 
 No request is executed while the register port is in reset. A request first
 sampled at a ``reg_clk`` rising edge more than 904.2 ps (one core period) after
@@ -122,7 +123,7 @@ Address  Name          Access  Reset         Function
 =======  ============  ======  ============  ==================================
 0x00     ID            RO      0x544601nn    nn is LANES
 0x01     CTRL          RW      0x00000422    filter shifts and point count
-0x02     COMMAND       WO      0             filter clear
+0x02     COMMAND       WO      0             filter clear, reads 0
 0x03     STATUS        RO      0             ingest and report state
 0x04     IRQ_STATUS    W1C     0             interrupt events
 0x05     IRQ_ENABLE    RW      0x00000001    interrupt enables
@@ -130,7 +131,9 @@ Address  Name          Access  Reset         Function
 0x07     DROP_COUNT    RO      0             framing errors
 =======  ============  ======  ============  ==================================
 
-The fields are listed below.
+The fields are listed below. STATUS, IRQ_STATUS, SET_COUNT and DROP_COUNT
+show an event within two ``core_clk`` cycles of the edge that accepted the
+beat, put the report word into the report FIFO or took it at the report port.
 
 ==========  =======  ===========  ================================================================
 Register    Bits     Name         Function
@@ -169,8 +172,16 @@ CTRL write in the cycle of a set's first beat   the order is free: the set takes
 COMMAND.CLEAR and filter update in one cycle    the state is cleared; the update is lost
 COMMAND.CLEAR during a set                      states updated later in the set start afresh from their
                                                 measurement
-Register access during a core reset             not acknowledged until the core leaves reset; executed once
-                                                afterwards, on the reset values
+COMMAND.CLEAR while words wait to be sent       a word already in the report FIFO, or in the output stage
+                                                of section 4, is sent as it was formed, and only the filter
+                                                states are cleared
+Register access that meets a core reset         an access that the core executes by the second ``core_clk``
+                                                rising edge after ``core_rst_n`` falls, where the internal
+                                                reset is asserted, is acknowledged as usual, also while the
+                                                core is in reset. The reset undoes a write, and a read
+                                                returns the value from before the reset. Any other access
+                                                is acknowledged only after the reset ends and is executed
+                                                once then, on the reset values
 Register-port reset during an access            ``reg_ack`` falls with the pin; a request registered before
                                                 the pin fell can still be executed once, intact; one first
                                                 sampled within 904.2 ps after the fall may or may not be

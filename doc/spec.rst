@@ -116,8 +116,9 @@ For pair q and subcarrier k, with ``a = H_q[k] << e_q`` and
     Pi = ai*br - ar*bi
     P  = ( sat16((Pr + 2^15) >>> 16), sat16((Pi + 2^15) >>> 16) )
 
-Saturation matters only for a = b = (-32768, -32768), where Pr would round to
-+32768.
+Saturation acts only at +32767, and only when every part of a and b is
+-32768, -32767 or +32767, as for a = b = (-32768, -32768), where Pr would
+round to +32768.
 
 3.4 Correlator lane
 -------------------
@@ -179,32 +180,40 @@ rounded half away from zero::
     S(4a + b) = sum over o of R_b[o] * (-j)^((a*o) mod 4),    a = 0 to 3
 
 Multiplication by -j maps (x, y) to (y, -x). The components of S fit in 20
-bits. The magnitude is approximated as::
+bits, and ``|S|`` stays below 343,556. Two magnitudes are formed from S, the
+search magnitude M for every hypothesis and the fit amplitude A for the peak
+and its neighbours only::
 
-    M(d, f) = max(|Sr|, |Si|) + ((3 * min(|Sr|, |Si|)) >> 3)    (20-bit unsigned)
+    M(d, f) = max(|Sr|, |Si|) + ((3 * min(|Sr|, |Si|)) >> 3)    (19-bit unsigned)
+    A(d, f) = floor(sqrt(Sr^2 + Si^2))                          (19-bit unsigned)
+
+M lies between 0.97 ``|S|`` and 1.07 ``|S|``, depending on the phase of S.
+That error is as large as the curvature between a frequency peak and its
+neighbours, so the interpolation uses A.
 
 3.7 Peak search and interpolation
 ---------------------------------
 
 For each pair, the peak (d*, f*) is the hypothesis with the largest M. Equal
 magnitudes are resolved to the smaller d, then to the smaller f. With
-``M0 = M(d*, f*)``, the frequency neighbours are
-``Mf- = M(d*, (f* - 1) mod 16)`` and ``Mf+ = M(d*, (f* + 1) mod 16)``, since
+``A0 = A(d*, f*)``, the frequency neighbours are
+``Af- = A(d*, (f* - 1) mod 16)`` and ``Af+ = A(d*, (f* + 1) mod 16)``, since
 frequency is cyclic. When 0 < d* < 127, the delay neighbours are
-``Md- = M(d* - 1, f*)`` and ``Md+ = M(d* + 1, f*)``. At d* = 0 or 127 no delay
+``Ad- = A(d* - 1, f*)`` and ``Ad+ = A(d* + 1, f*)``. At d* = 0 or 127 no delay
 interpolation is made. The denominators and numerators are::
 
-    den_f = 2 * (2*M0 - Mf- - Mf+)        num_f = Mf+ - Mf-
-    den_d = 2 * (2*M0 - Md- - Md+)        num_d = Md+ - Md-
+    den_f = 2 * (2*A0 - Af- - Af+)        num_f = Af+ - Af-
+    den_d = 2 * (2*A0 - Ad- - Ad+)        num_d = Ad+ - Ad-
 
-The estimate is flat when den_f = 0, or when 0 < d* < 127 and den_d = 0.
-Because equal magnitudes resolve to the smaller index, den_d is never 0 in
-practice, and a flat estimate needs f* = 0 with M(d*, 15) = M0 = M(d*, 1). The
-rounded fraction of a step in units of 1/x is::
+The estimate is flat when den_f <= 0, or when 0 < d* < 127 and den_d <= 0.
+An all-zero pair gives a flat estimate. A can rank the peak below a neighbour
+that M ranked lower, so the vertex of the parabola can lie beyond half a
+step. The rounded fraction of a step in units of 1/x is therefore limited to
+one step::
 
-    frac(x, num, den) = sign(num) * floor((2*x*|num| + den) / (2*den))
+    frac(x, num, den) = sign(num) * min(x, floor((2*x*|num| + den) / (2*den)))
 
-and lies between -x/2 and x/2. The measurement is::
+and lies between -x and x. The measurement is::
 
     dt = frac(8, num_d, den_d)    when 0 < d* < 127 and the estimate is not flat, else 0
     df = frac(64, num_f, den_f)   when the estimate is not flat, else 0
@@ -216,7 +225,14 @@ The sum Msum of M over all 2048 hypotheses of the pair gives the quality::
     quality = 0                                          when the estimate is flat
     quality = min(255, floor(M0 * 4096 / Msum))          otherwise
 
-so quality is twice the ratio of peak to mean magnitude, saturated.
+where M0 = M(d*, f*), so quality is twice the ratio of peak to mean
+magnitude, saturated.
+
+On noise-free occasions of equal amplitude, with a delay tau between -20 and
++20 samples and an offset nu between -7 and +7 hypothesis steps, t lies within
+1.25 of 8*tau and fr within 4.5 of 64*nu (modulo 1024). Both fractions are then
+closer to the offset than the nearest hypothesis, apart from rounding to the
+units of t and fr.
 
 3.8 Tracking filter
 -------------------
@@ -280,16 +296,17 @@ Ingest of one occasion                    1,536
 Correlation of one occasion               36,864
 Occasion with ingest and interlocks       38,450      46,000
 Combining, 384 pair-delays x 4 cycles     1,536
-Refinement, filter and report word        about 150
-Report latency                            38,600      36,864 + 6,500 = 43,364
+Refinement, filter and report word        about 350
+Report latency                            38,800      36,864 + 6,500 = 43,364
 ========================================  ==========  ==============================
 
-The correlation of one occasion takes 3 x 768 x ceil(128/LANES) cycles.
-The occasion time is measured between the first accepted beats of consecutive
-occasions with the source always valid and the sink always ready. Report
-latency is measured from the last accepted beat of a set to its last report
-word. With fewer points the correlation phase shortens in proportion to the
-pairs in use.
+The correlation of one occasion takes (N - 1) x 768 x ceil(128/LANES) cycles.
+With N points the occasion limit is
+46,000 - (4 - N) x (384 + 768 x ceil(128/LANES)) cycles, and the report
+latency limit is (N - 1) x 768 x ceil(128/LANES) + 6,500 cycles. The occasion
+time is measured between the first accepted beats of consecutive occasions
+with the source always valid and the sink always ready. Report latency is
+measured from the last accepted beat of a set to its last report word.
 
 4.2 Set control
 ---------------
@@ -316,25 +333,27 @@ waits in turn. No estimate or report is lost.
 
 Within an occasion, points arrive in order 0 to N-1, each as 384 beats with
 ``last`` on the 384th beat only, and occasions arrive in order 0 to 3 with the
-carrier of the set's first beat. Any other accepted beat is a framing error.
-The set is then dropped with no report, FRAME_ERROR is set, DROP_COUNT counts
-up, and ingest discards beats until a set can start again.
+carrier of the set's first beat. Any other accepted beat is a framing error,
+unless ingest is discarding. The set is then dropped with no report,
+FRAME_ERROR is set, DROP_COUNT counts up, and ingest discards beats until a
+set starts. Until then no further error is raised, and STATUS.DISCARDING
+stays 1.
 
 A set can start at a beat with point 0 and occasion 0 that follows a boundary.
 A boundary is an accepted beat with ``last`` set, or the 384th accepted beat
 counted from the previous boundary. The beat that raised the error counts. So a
 set whose final beat lacks ``last`` is dropped, and the next set is taken.
-Ingest leaves reset as if a boundary had just been accepted, so a set that
-starts in the first cycle after reset is taken and no error is raised for the
-reset itself. A beat that follows a boundary and is not point 0 and occasion 0
-is a framing error. ``est_side[7]`` is ignored.
+Ingest leaves reset as if a boundary had just been accepted, so a set whose
+first beat is accepted in the first cycle in which ``est_ready`` is high is
+taken, and no error is raised for the reset itself. ``est_side[7]`` is
+ignored.
 
 The beat that raises an error is discarded even when it has point 0 and
-occasion 0, so it never starts a set. No further error is counted while ingest
-discards. A beat other than point 0 and occasion 0 right after a completed set
-or after reset is an error, although no set is dropped by it. A point-0,
-occasion-0 beat with ``last`` set after a boundary starts a set, which is
-dropped at once.
+occasion 0, so it never starts a set. A beat other than point 0 and occasion 0
+right after a completed set or after reset is an error, although no set is
+dropped by it. A point-0, occasion-0 beat with ``last`` set after a boundary
+starts a set, which is dropped at once, so it raises an error even while
+ingest discards.
 
 6. Clocks, resets and modes
 ===========================
@@ -368,33 +387,40 @@ the pin and releases it on the second clock edge after the pin rises. Its flops
 are the only flops with an asynchronous reset and stay out of the scan chains.
 In ``test_mode`` the pin bypasses the synchronizer. The synchronizer's output
 drives only the port gates and a ``tfoe_sync_2ff``, whose output is the
-synchronous reset of all other logic of that domain. Both assertion and release
-of the internal reset are therefore synchronous, and no asynchronous edge
-reaches a running flop as data. Release 1.1 adds one more asynchronous clear,
-that of the register port's request hold register (section 10).
+synchronous reset of all other logic of that domain. The internal reset is
+therefore asserted on the second rising edge of the domain's clock after the
+pin falls and released on the fourth after the pin rises, and the reset of the
+domain ends at that edge. Both assertion and release of the internal reset are
+synchronous, and no asynchronous edge reaches a running flop as data. Release
+1.1 adds one more asynchronous clear, that of the register port's request hold
+register (section 10).
 
 A core reset alone has the following effect:
 
-* ``est_ready`` and ``rpt_valid`` fall with the pin, two cycles before the
-  internal reset takes effect, so no transfer completes at or after the edge
-  where reset is applied. This gate is bounded by a ``set_max_delay``.
+* ``est_ready`` and ``rpt_valid`` fall with the pin, ahead of the internal
+  reset, so no transfer completes at or after the edge where reset is
+  applied. This gate is bounded by a ``set_max_delay``.
 * Every core register returns to its reset value, the set in flight and the
   report FIFO are dropped, and every filter state becomes invalid.
 * Clock gates are held open while the internal reset is asserted, so every
   gated register receives its reset.
-* The core half of the register crossing keeps running. A register request is
-  not acknowledged while the core is in reset, and is executed once after the
-  core leaves reset, on the reset state.
+* The core half of the register crossing keeps running, but starts no access
+  while the internal reset is asserted. An access that meets the reset is not
+  counted as done and is issued again after the reset ends. An access already
+  done keeps its completion, which the core reset never clears, so its
+  acknowledge still follows. The outcome at the register port is given in the
+  interface description, section 3.
 
 A reset of ``reg_clk`` alone drops ``reg_ack`` with the pin and leaves the
 core running. The gate is bounded by a ``set_max_delay`` of one ``reg_clk``
 period (4,069 ps), since the pin is asynchronous and the chip samples
 ``reg_ack`` on ``reg_clk``. The outside takes ``reg_ack``'s 1,830 ps output
 budget from that bound, which leaves 2,239 ps from the pin through the
-synchronizer's clear and the gate to the port. The held address, write flag and write data are never reset, and
-change only when a new request is registered, so a write that the core is
-executing completes intact or does not happen. The core half of the crossing is
-reset by the register-port reset synchronized into ``core_clk``.
+synchronizer's clear and the gate to the port. The held address, write flag
+and write data are never reset, and change only when a new request is
+registered, so a write that the core is executing completes intact or does not
+happen. The core half of the crossing is reset by the register-port reset
+synchronized into ``core_clk``.
 
 6.3 Modes and scan
 ------------------

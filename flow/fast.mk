@@ -111,7 +111,7 @@ fast-placed-report: fast-place
 
 .PHONY: build-fast signoff-fast signoff-grade fast-checks scan-shift-fast scan-shift-fast-fault \
         chain-compare-fast chain-compare-fast-fault four-state-fast reg-reset-fast reg-reset-fast-netlist \
-        pin-compare-fast early-fast build-hashes-grade
+        pin-compare-fast early-fast
 
 # The port registers are held to 5% of the period of the mean arrival
 # from the clock tree on, so the spread is checked on the tree's own
@@ -138,17 +138,7 @@ signoff-grade:
 	$(MAKE) --no-print-directory -k -j3 build-reduced-final build-fast || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=reduced ECO=eco1 finish || status=1; \
 	$(MAKE) --no-print-directory -k signoff-fast || status=1; \
-	$(MAKE) --no-print-directory -k fast-checks build-hashes-grade || status=1; \
-	exit $$status
-
-# Every netlist and database of the release levels that signoff-grade
-# rebuilds, against release 1.0's hashes and ECO 1's.
-GRADE_REBUILT := $(addprefix tfoe/synth/,1_synth.v 1_synth.odb) $(addprefix tfoe/scan/,tfoe_scan.v tfoe_scan.odb)
-
-build-hashes-grade:
-	status=0; \
-	python3 scripts/build_hashes.py --files $(GRADE_REBUILT) --levels tfoe_reduced --check runs/release-1.0.sha256 || status=1; \
-	python3 scripts/build_hashes.py --levels tfoe_reduced_eco1 --check runs/eco1-2.sha256 || status=1; \
+	$(MAKE) --no-print-directory -k fast-checks || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------

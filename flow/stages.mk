@@ -143,7 +143,7 @@ signoff-eco1:
 
 level-checks:
 	status=0; \
-	$(MAKE) --no-print-directory build-hashes || status=1; \
+	$(MAKE) --no-print-directory build-hashes-record || status=1; \
 	$(MAKE) --no-print-directory pin-compare PINS_BASE=build/tfoe/views/tfoe.pins \
 	  PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins || status=1; \
 	$(MAKE) --no-print-directory pin-compare-eco1 PINS_REDUCED=build/tfoe_reduced/views/tfoe_reduced.pins \

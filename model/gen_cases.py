@@ -115,6 +115,31 @@ def channel_set(seed, offsets, bases=None, full_scale=()):
     return estimates
 
 
+def tone(offset, amplitude):
+    gains = [amplitude * cmath.exp(1j * (offset.phase + 2 * math.pi * offset.frequency * o / 16))
+             for o in range(model.OCCASIONS)]
+    return offset.delay, gains
+
+
+# Noise-free points over a reference that is equal on every subcarrier. Each
+# point is a list of paths, each path a delay with one complex gain per
+# occasion, and a point of None is all zero.
+def clean_set(reference, points):
+    subcarrier = np.arange(model.SUBCARRIERS)
+    estimates = []
+    for o in range(model.OCCASIONS):
+        occasion = [[reference] * model.SUBCARRIERS]
+        for paths in points:
+            if paths is None:
+                occasion.append([(0, 0)] * model.SUBCARRIERS)
+                continue
+            values = sum(gains[o] * np.exp(-2j * math.pi * delay * subcarrier / 1024) for delay, gains in paths)
+            occasion.append([(model.round_half_away(z.real), model.round_half_away(z.imag))
+                             for z in values.tolist()])
+        estimates.append(occasion)
+    return estimates
+
+
 def set_beats(estimates, carrier, points):
     beats = []
     for o in range(model.OCCASIONS):
@@ -149,15 +174,28 @@ def with_side(beat, point=None, occasion=None, last=None, carrier=None, spare=No
 # Peak checks
 # ------------------------------------------------------------
 
-# The magnitude approximation errs by up to 7%, which moves the frequency peak by
-# up to about 0.4 step near a bin edge, so the frequency check allows 28/64 step.
-TIME_TOLERANCE = 1
-FREQ_TOLERANCE = 28
+# Accuracy of t and fr on noise-free occasions of equal amplitude
+# (specification, section 3.7). The noise, reference taps and level steps of
+# the channels below stay within it.
+TIME_TOLERANCE = 1.25
+FREQ_TOLERANCE = 4.5
+
+# Saturated products are equal in every occasion, so they add a component at
+# zero offset that does not rotate with the pair. In the first edges set this
+# pulls fr of pair 2 (-5.1 steps) by 5.4/64 step.
+SATURATED_FREQ_TOLERANCE = 6
 
 
-def check_peaks(result, offsets):
+# Marks a pair whose occasions are set for one result of the peak search. Its
+# case checks that result.
+SHAPED = object()
+
+
+def check_peaks(result, offsets, freq_tolerance=FREQ_TOLERANCE):
     for pair, (offset, measured) in enumerate(zip(offsets, result.measured.measurements), start=1):
         label = f"pair {pair}"
+        if offset is SHAPED:
+            continue
         if offset is None:
             assert measured.flat and measured.quality == 0, label
             continue
@@ -168,7 +206,7 @@ def check_peaks(result, offsets):
         assert abs(bin_error) < 1, (label, measured)
         assert abs(measured.time - 8 * offset.delay) <= TIME_TOLERANCE, (label, measured)
         freq_error = (measured.freq - 64 * offset.frequency + 512) % 1024 - 512
-        assert abs(freq_error) <= FREQ_TOLERANCE, (label, measured)
+        assert abs(freq_error) <= freq_tolerance, (label, measured)
 
 
 # ------------------------------------------------------------
@@ -231,12 +269,12 @@ class Case:
         self.model.reg_reset()
         self.lines.append(operation(REG_RESET, cycles))
 
-    def send_set(self, estimates, carrier, offsets, stream=None):
+    def send_set(self, estimates, carrier, offsets, stream=None, freq_tolerance=FREQ_TOLERANCE):
         before = len(self.model.sets)
         self.beats(stream if stream is not None else set_beats(estimates, carrier, len(offsets) + 1))
         assert len(self.model.sets) == before + 1, f"{self.name}: set not completed"
         result = self.model.sets[-1]
-        check_peaks(result, offsets)
+        check_peaks(result, offsets, freq_tolerance)
         return result
 
     def finish(self, directory):
@@ -322,9 +360,7 @@ def case_points(case):
 def case_carriers(case):
     case.write(model.ADDRESS_CTRL, ctrl(2))
 
-    # The first set starts at 0.195 rad. At -8.25 steps the measured fraction
-    # moves with the phase through the magnitude approximation, and this phase
-    # measures the -8.25 steps (496) exactly.
+    # -8.25 steps reads 496 whatever the start phase of the first set
     plan = [
         (1, Offset(2.0, -8.25, 0.195)),
         (2, Offset(-3.0, 7.9)),
@@ -359,6 +395,49 @@ def case_carriers(case):
 # edges
 # ------------------------------------------------------------
 
+# Shaped pairs. In each, M takes the peak and A ranks a neighbour above it.
+# The frequency pairs vary their gain between occasions. Under FLAT_GAINS the
+# neighbours sum to more than twice the peak, so den_f is negative, and under
+# CLAMP_GAINS the vertex lies 1.65 steps out. The delay pairs are equal in every
+# occasion and carry three paths one sample apart, which give a negative den_d
+# (FLAT_PATHS) and a vertex 2.3 samples out (CLAMP_PATHS).
+SHAPED_REFERENCE = (16384, 0)
+FLAT_GAINS = [complex(-6246, 4612), complex(13175, -2876), complex(6812, 6775), complex(20000, 18956)]
+CLAMP_GAINS = [complex(-10235, 5000), complex(55, -20000), complex(7208, -6152), complex(-4655, -6020)]
+FLAT_PATHS = [complex(5575, 6839), complex(-394, 6193), complex(-3886, -5247)]
+CLAMP_PATHS = [complex(9181, -2587), complex(-1855, -9207), complex(3198, 2985)]
+
+
+def paths_around(delay, gains):
+    return [(delay + step, [gain] * model.OCCASIONS) for step, gain in zip((-1, 0, 1), gains)]
+
+
+# Fit amplitudes of one pair: A(d*, f*), then the neighbours below and above in
+# delay and in frequency
+def fit_amplitudes(estimates, pair):
+    entries = []
+    scales = []
+    for occasion in estimates:
+        exponents = (model.point_exponent(occasion[pair]), model.point_exponent(occasion[0]))
+        products = model.pair_products(occasion[pair], occasion[0], *exponents)
+        entries.append(model.correlate(products))
+        scales.append(sum(exponents))
+    spectra = model.spectrum_map(entries, scales)
+    measured = model.peak_search(spectra)
+    d = measured.peak_delay
+    f = measured.peak_frequency
+
+    def fit(delay, frequency):
+        return model.amplitude(*spectra[delay][frequency % model.FREQUENCIES])
+
+    return fit(d, f), (fit(d - 1, f), fit(d + 1, f)), (fit(d, f - 1), fit(d, f + 1))
+
+
+def beyond_one_step(peak, below, above):
+    denominator = 2 * (2 * peak - below - above)
+    return max(below, above) > peak and 0 < denominator < abs(above - below)
+
+
 def case_edges(case):
     carrier = 3
     case.write(model.ADDRESS_CTRL, ctrl(3))
@@ -367,7 +446,7 @@ def case_edges(case):
     offsets = [Offset(-64.0, 2.1), Offset(63.0, -5.1)]
     full_scale = [(2, 100), (2, 101), (2, 517)]
     estimates = channel_set("edges-0", offsets, full_scale=full_scale)
-    first = case.send_set(estimates, carrier, offsets)
+    first = case.send_set(estimates, carrier, offsets, freq_tolerance=SATURATED_FREQ_TOLERANCE)
     assert [m.peak_delay for m in first.measured.measurements] == [0, 127]
     assert [m.time for m in first.measured.measurements] == [-512, 504]
     for o in range(model.OCCASIONS):
@@ -376,22 +455,43 @@ def case_edges(case):
         products = model.pair_products(estimates[o][2], estimates[o][0], 0, 0)
         assert sum(1 for product in products if product == (32767, 0)) == len(full_scale)
 
-    # All-zero pair leaves its filter state unchanged
-    offsets = [Offset(-20.3, 3.1), None]
-    second = case.send_set(channel_set("edges-1", offsets), carrier, offsets)
-    held = model.split_report(second.words[1])
-    kept = model.split_report(first.words[1])
-    assert held["quality"] == 0 and (held["time"], held["freq"]) == (kept["time"], kept["freq"])
+    # Pairs with a negative den_f, no data and a negative den_d are flat and
+    # leave their filter states unchanged
+    case.write(model.ADDRESS_CTRL, ctrl(4))
+    points = [[(-17, FLAT_GAINS)], None, paths_around(-30, FLAT_PATHS)]
+    estimates = clean_set(SHAPED_REFERENCE, points)
+    second = case.send_set(estimates, carrier, [None, None, None])
+    peak, delay_fit, frequency_fit = fit_amplitudes(estimates, 1)
+    assert sum(frequency_fit) > 2 * peak and sum(delay_fit) < 2 * peak
+    peak, delay_fit, frequency_fit = fit_amplitudes(estimates, 3)
+    assert sum(delay_fit) > 2 * peak and sum(frequency_fit) < 2 * peak
+    for kept, held in zip(first.words, second.words):
+        kept = model.split_report(kept)
+        held = model.split_report(held)
+        assert held["quality"] == 0 and (held["time"], held["freq"]) == (kept["time"], kept["freq"])
+    assert second.words[2] == model.report_word(carrier, 3, 0, 0, 0)
 
-    # Clear between sets
+    # Clear between sets, then pairs whose vertex lies beyond one step
     case.wait()
     case.write(model.ADDRESS_COMMAND, 1)
-    offsets = [Offset(9.7, -1.1), None]
-    third = case.send_set(channel_set("edges-2", offsets), carrier, offsets)
-    fresh = model.split_report(third.words[0])
-    measured = third.measured.measurements[0]
-    assert (fresh["time"], fresh["freq"]) == (measured.time, measured.freq)
+    points = [[(23, CLAMP_GAINS)], None, paths_around(40, CLAMP_PATHS)]
+    estimates = clean_set(SHAPED_REFERENCE, points)
+    third = case.send_set(estimates, carrier, [SHAPED, None, SHAPED])
+    frequency_pair, _, delay_pair = third.measured.measurements
+    for word, measured in ((third.words[0], frequency_pair), (third.words[2], delay_pair)):
+        fresh = model.split_report(word)
+        assert (fresh["time"], fresh["freq"], measured.flat) == (measured.time, measured.freq, False)
     assert third.words[1] == model.report_word(carrier, 2, 0, 0, 0)
+
+    assert (frequency_pair.peak_delay, frequency_pair.time) == (64 + 23, 8 * 23)
+    assert frequency_pair.freq == (64 * (frequency_pair.peak_frequency - 8) + 64) % 1024
+    peak, _, frequency_fit = fit_amplitudes(estimates, 1)
+    assert beyond_one_step(peak, *frequency_fit)
+
+    assert delay_pair.peak_frequency == 8 and delay_pair.freq == 0
+    assert abs(delay_pair.time - 8 * (delay_pair.peak_delay - 64)) == 8
+    peak, delay_fit, _ = fit_amplitudes(estimates, 3)
+    assert beyond_one_step(peak, *delay_fit)
 
 
 # ------------------------------------------------------------
@@ -626,10 +726,12 @@ def case_registers(case):
     case.read(model.ADDRESS_IRQ_ENABLE, 0)
     case.write(model.ADDRESS_IRQ_ENABLE, 0x3)
 
-    # FRAME_ERROR from a single beat that is also a boundary
+    # FRAME_ERROR from a single beat that is also a boundary. The set that
+    # follows is the first after reset, so its report carries the measurement
+    # itself. A fit on the search magnitude M would read its pair as fr = 635.
     case.write(model.ADDRESS_CTRL, ctrl(2))
-    offsets = [Offset(21.3, -4.1)]
-    estimates = channel_set("registers-0", offsets)
+    offsets = [Offset(10.0, -6.328125, math.pi / 8)]
+    estimates = clean_set((12000, 0), [[tone(offsets[0], 12000)]])
     stream = set_beats(estimates, 0, 2)
     case.beat(*with_side(stream[0], point=1, last=1))
     case.read(model.ADDRESS_STATUS, model.STATUS_DISCARDING)
@@ -644,7 +746,9 @@ def case_registers(case):
     middle = position(2, 1, 1, 0)
     case.beats(stream[:middle])
     case.read(model.ADDRESS_STATUS, model.STATUS_SET_OPEN)
-    case.send_set(estimates, 0, offsets, stream[middle:])
+    result = case.send_set(estimates, 0, offsets, stream[middle:])
+    report = model.split_report(result.words[0])
+    assert (report["time"], report["freq"]) == (80, 619)
     case.wait()
     case.read(model.ADDRESS_STATUS, 0)
     case.read(model.ADDRESS_IRQ_STATUS, model.FRAME_ERROR | model.SET_DONE)
@@ -837,8 +941,9 @@ def tie_point(delays, sign, seed):
     # Seven-way tie, and every entry step of the shown sign in any occasion and
     # lane moves the report
     entries = model.correlate(list(zip(real.tolist(), imag.tolist())))
-    magnitudes = model.magnitude_map([entries] * model.OCCASIONS, [0] * model.OCCASIONS)
-    measured = model.peak_search(magnitudes)
+    spectra = model.spectrum_map([entries] * model.OCCASIONS, [0] * model.OCCASIONS)
+    magnitudes = model.magnitude_map(spectra)
+    measured = model.peak_search(spectra)
     assert (measured.peak_delay, measured.peak_frequency) == (delays[0], 8)
     assert len({magnitudes[delay][8] for delay in delays}) == 1
     for delay in delays:
@@ -848,7 +953,7 @@ def tie_point(delays, sign, seed):
                 value = list(moved[occasion][delay])
                 value[component] += sign
                 moved[occasion][delay] = tuple(value)
-                changed = model.peak_search(model.magnitude_map(moved, [0] * model.OCCASIONS))
+                changed = model.peak_search(model.spectrum_map(moved, [0] * model.OCCASIONS))
                 assert changed.time != measured.time, (delay, component, occasion)
 
     return point_for_products(real, imag)

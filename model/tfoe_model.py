@@ -226,13 +226,21 @@ def magnitude(sr, si):
     return large + ((3 * small) >> 3)
 
 
+def amplitude(sr, si):
+    return math.isqrt(sr * sr + si * si)
+
+
 def combine(entries, scales):
     return [magnitude(sr, si) for sr, si in combine_sums(entries, scales)]
 
 
-def magnitude_map(entries_by_occasion, scales):
-    return [combine([entries[d] for entries in entries_by_occasion], scales)
+def spectrum_map(entries_by_occasion, scales):
+    return [combine_sums([entries[d] for entries in entries_by_occasion], scales)
             for d in range(HYPOTHESES)]
+
+
+def magnitude_map(spectra):
+    return [[magnitude(sr, si) for sr, si in row] for row in spectra]
 
 
 # ------------------------------------------------------------
@@ -251,10 +259,13 @@ class Measurement:
 
 def fraction(scale, numerator, denominator):
     rounded = (2 * scale * abs(numerator) + denominator) // (2 * denominator)
+    rounded = min(scale, rounded)
     return -rounded if numerator < 0 else rounded
 
 
-def peak_search(magnitudes):
+def peak_search(spectra):
+    magnitudes = magnitude_map(spectra)
+
     peak_delay = 0
     peak_frequency = 0
     for d in range(HYPOTHESES):
@@ -263,9 +274,12 @@ def peak_search(magnitudes):
                 peak_delay = d
                 peak_frequency = f
 
-    peak = magnitudes[peak_delay][peak_frequency]
-    below_f = magnitudes[peak_delay][(peak_frequency - 1) % FREQUENCIES]
-    above_f = magnitudes[peak_delay][(peak_frequency + 1) % FREQUENCIES]
+    def fit_value(d, f):
+        return amplitude(*spectra[d][f % FREQUENCIES])
+
+    peak = fit_value(peak_delay, peak_frequency)
+    below_f = fit_value(peak_delay, peak_frequency - 1)
+    above_f = fit_value(peak_delay, peak_frequency + 1)
     denominator_f = 2 * (2 * peak - below_f - above_f)
     numerator_f = above_f - below_f
 
@@ -273,12 +287,12 @@ def peak_search(magnitudes):
     denominator_d = 0
     numerator_d = 0
     if interior:
-        below_d = magnitudes[peak_delay - 1][peak_frequency]
-        above_d = magnitudes[peak_delay + 1][peak_frequency]
+        below_d = fit_value(peak_delay - 1, peak_frequency)
+        above_d = fit_value(peak_delay + 1, peak_frequency)
         denominator_d = 2 * (2 * peak - below_d - above_d)
         numerator_d = above_d - below_d
 
-    flat = denominator_f == 0 or (interior and denominator_d == 0)
+    flat = denominator_f <= 0 or (interior and denominator_d <= 0)
 
     time_fraction = 0
     freq_fraction = 0
@@ -293,7 +307,7 @@ def peak_search(magnitudes):
     quality = 0
     if not flat:
         total = sum(sum(row) for row in magnitudes)
-        quality = min(255, peak * 4096 // total)
+        quality = min(255, magnitudes[peak_delay][peak_frequency] * 4096 // total)
 
     return Measurement(peak_delay, peak_frequency, time, freq, quality, flat)
 
@@ -376,7 +390,7 @@ def measure_set(estimates, points, lanes=LANES):
                                      exponents[o][pair], exponents[o][0])
             entries_by_occasion.append(correlate(products, lanes))
         scales.append(pair_scales)
-        measurements.append(peak_search(magnitude_map(entries_by_occasion, pair_scales)))
+        measurements.append(peak_search(spectrum_map(entries_by_occasion, pair_scales)))
 
     return SetMeasurement(exponents, scales, measurements)
 

@@ -180,8 +180,8 @@ module tfoe
   // ------------------------------------------------------------
 
   // These gates fall with the reset pins, ahead of the internal resets, so no transfer completes on
-  // the edge where a reset is applied. The two core gates are bounded by a set_max_delay. The
-  // reg_ack gate is not, because its 1830 ps output budget exceeds the longest bound allowed.
+  // the edge where a reset is applied. Each is bounded by a set_max_delay from its reset pin, the
+  // two core gates to one core_clk period and the reg_ack gate to one reg_clk period.
   assign est_ready = est_ready_q & core_rst_sync_n;
   assign rpt_valid = rpt_valid_q & core_rst_sync_n;
   assign reg_ack   = reg_ack_q & reg_rst_sync_n;
@@ -402,12 +402,14 @@ module tfoe
   // Magnitudes
   logic             mag_valid;
   logic             mag_refine;
-  logic [1:0]       mag_kind;
+  logic [2:0]       mag_kind;
   logic             mag_first;
   logic             mag_last;
   logic [6:0]       mag_delay;
   logic [1:0]       mag_group;
   logic [3:0][18:0] mag_values;
+  logic [3:0][18:0] fit_real;
+  logic [3:0][18:0] fit_imag;
 
   // Measurement
   logic       meas_valid;
@@ -463,7 +465,9 @@ module tfoe
     .mag_last       (mag_last),
     .mag_delay      (mag_delay),
     .mag_group      (mag_group),
-    .mag_values     (mag_values)
+    .mag_values     (mag_values),
+    .fit_real       (fit_real),
+    .fit_imag       (fit_imag)
   );
 
   tfoe_peak_search u_peak_search (
@@ -478,6 +482,8 @@ module tfoe
     .mag_delay      (mag_delay),
     .mag_group      (mag_group),
     .mag_values     (mag_values),
+    .fit_real       (fit_real),
+    .fit_imag       (fit_imag),
     .pair_id        (pair_id),
     .pair_last      (pair_last),
     .pair_carrier   (pair_carrier),

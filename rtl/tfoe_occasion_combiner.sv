@@ -43,12 +43,16 @@ module tfoe_occasion_combiner
   // Magnitudes, four hypotheses a cycle
   output logic                                   mag_valid,
   output logic                                   mag_refine,
-  output logic [1:0]                             mag_kind,
+  output logic [2:0]                             mag_kind,
   output logic                                   mag_first,
   output logic                                   mag_last,
   output logic [6:0]                             mag_delay,
   output logic [1:0]                             mag_group,
-  output logic [3:0][18:0]                       mag_values
+  output logic [3:0][18:0]                       mag_values,
+
+  // Components of the refinement reads
+  output logic [3:0][18:0]                       fit_real,
+  output logic [3:0][18:0]                       fit_imag
 );
 
   // ============================================================
@@ -68,10 +72,11 @@ module tfoe_occasion_combiner
 
   localparam logic [6:0] LAST_DELAY = 7'(HYPOTHESES - 1);
 
-  localparam logic [1:0] KIND_FREQ_MINUS  = 2'd0;
-  localparam logic [1:0] KIND_FREQ_PLUS   = 2'd1;
-  localparam logic [1:0] KIND_DELAY_MINUS = 2'd2;
-  localparam logic [1:0] KIND_DELAY_PLUS  = 2'd3;
+  localparam logic [2:0] KIND_CENTER      = 3'd0;
+  localparam logic [2:0] KIND_FREQ_MINUS  = 3'd1;
+  localparam logic [2:0] KIND_FREQ_PLUS   = 3'd2;
+  localparam logic [2:0] KIND_DELAY_MINUS = 3'd3;
+  localparam logic [2:0] KIND_DELAY_PLUS  = 3'd4;
 
   localparam logic signed [ROTATION_SUM_W-1:0] ROUND = ROTATION_SUM_W'(1024);
 
@@ -86,7 +91,7 @@ module tfoe_occasion_combiner
   typedef struct packed {
     logic       valid;
     logic       refine;
-    logic [1:0] kind;
+    logic [2:0] kind;
     logic       first;
     logic       last;
     logic [6:0] delay;
@@ -120,7 +125,7 @@ module tfoe_occasion_combiner
     return item;
   endfunction
 
-  function automatic item_t refine_item(input logic [1:0] kind,
+  function automatic item_t refine_item(input logic [2:0] kind,
                                         input logic [6:0] delay,
                                         input logic [1:0] center_group);
     item_t item;
@@ -151,6 +156,11 @@ module tfoe_occasion_combiner
         item.delay = delay + 7'd1;
         item.group = center_group;
         item.last  = 1'b1;
+      end
+      // KIND_CENTER
+      default: begin
+        item.delay = delay;
+        item.group = center_group;
       end
     endcase
     return item;
@@ -284,7 +294,7 @@ module tfoe_occasion_combiner
   // Issue sequence
   // ============================================================
 
-  logic [1:0] refine_kind;
+  logic [2:0] refine_kind;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -322,8 +332,8 @@ module tfoe_occasion_combiner
 
         PEAK: begin
           if (peak_found) begin
-            issue       <= refine_item(KIND_FREQ_MINUS, peak_delay, peak_group);
-            refine_kind <= KIND_FREQ_PLUS;
+            issue       <= refine_item(KIND_CENTER, peak_delay, peak_group);
+            refine_kind <= KIND_FREQ_MINUS;
             state       <= REFINE;
           end
         end
@@ -339,7 +349,7 @@ module tfoe_occasion_combiner
             end
           end else begin
             issue       <= refine_item(refine_kind, peak_delay, peak_group);
-            refine_kind <= refine_kind + 2'd1;
+            refine_kind <= refine_kind + 3'd1;
           end
         end
 
@@ -619,6 +629,16 @@ module tfoe_occasion_combiner
       mag_last   <= absolute_item.last;
       mag_delay  <= absolute_item.delay;
       mag_group  <= absolute_item.group;
+    end
+  end
+
+  // Components for the fit amplitude, refinement items only
+  always_ff @(posedge gated_clk) begin
+    if (absolute_item.valid && absolute_item.refine) begin
+      for (int a = 0; a < 4; a++) begin
+        fit_real[a] <= absolute_real[a];
+        fit_imag[a] <= absolute_imag[a];
+      end
     end
   end
 

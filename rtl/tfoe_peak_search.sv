@@ -1,5 +1,5 @@
 // ============================================================
-// tfoe_peak_search.sv : running maximum, neighbours, interpolation, quality
+// tfoe_peak_search.sv : running maximum, fit amplitudes, interpolation, quality
 // ============================================================
 
 module tfoe_peak_search
@@ -12,12 +12,14 @@ module tfoe_peak_search
   // Magnitudes from the combiner
   input  logic             mag_valid,
   input  logic             mag_refine,
-  input  logic [1:0]       mag_kind,
+  input  logic [2:0]       mag_kind,
   input  logic             mag_first,
   input  logic             mag_last,
   input  logic [6:0]       mag_delay,
   input  logic [1:0]       mag_group,
   input  logic [3:0][18:0] mag_values,
+  input  logic [3:0][18:0] fit_real,
+  input  logic [3:0][18:0] fit_imag,
 
   // Record of the pair in progress
   input  logic [1:0]       pair_id,
@@ -52,15 +54,21 @@ module tfoe_peak_search
   localparam int PAIR_SUM_W  = 20;
   localparam int CYCLE_SUM_W = 21;
   localparam int SUM_W       = 30;
-  localparam int HALF_DEN_W  = 20;
+  localparam int HALF_DEN_W  = 21;
   localparam int REMAINDER_W = 31;
+  localparam int SQUARE_W    = 38;
+  localparam int ROOT_REM_W  = 20;
+  localparam int FIT_SLOTS   = 5;
 
   localparam logic [6:0] LAST_DELAY = 7'(HYPOTHESES - 1);
 
-  localparam logic [1:0] KIND_FREQ_MINUS  = 2'd0;
-  localparam logic [1:0] KIND_FREQ_PLUS   = 2'd1;
-  localparam logic [1:0] KIND_DELAY_MINUS = 2'd2;
-  localparam logic [1:0] KIND_DELAY_PLUS  = 2'd3;
+  localparam logic [2:0] KIND_CENTER      = 3'd0;
+  localparam logic [2:0] KIND_FREQ_MINUS  = 3'd1;
+  localparam logic [2:0] KIND_FREQ_PLUS   = 3'd2;
+  localparam logic [2:0] KIND_DELAY_MINUS = 3'd3;
+  localparam logic [2:0] KIND_DELAY_PLUS  = 3'd4;
+
+  localparam logic [4:0] TOP_BIT = 5'(MAG_W - 1);
 
   // Fraction divisions run 16 |num| / den and 128 |num| / den bit by bit
   localparam logic [2:0] TIME_STEPS    = 3'd3;
@@ -71,6 +79,8 @@ module tfoe_peak_search
 
   typedef enum logic [3:0] {
     IDLE,
+    SQUARE,
+    ROOT,
     TERMS_BELOW,
     TERMS_ABOVE,
     LOAD_TIME,
@@ -278,15 +288,18 @@ module tfoe_peak_search
   end
 
   // ============================================================
-  // Neighbours from the refinement reads
+  // Fit slots from the refinement reads
   // ============================================================
 
-  magnitude_t freq_minus;
-  magnitude_t freq_plus;
-  magnitude_t delay_minus;
-  magnitude_t delay_plus;
+  // Slot k holds |Sr| and |Si| of refinement kind k. The amplitude
+  // sequence works on slot 0 and moves every slot down by one after each
+  // amplitude, with A entering the real register of slot 4, so after five
+  // amplitudes slot_real[k] holds A of kind k.
+  magnitude_t slot_real [FIT_SLOTS];
+  magnitude_t slot_imag [FIT_SLOTS];
   logic [1:0] wanted_output;
-  magnitude_t wanted_value;
+  logic [4:0] bit_index;
+  magnitude_t amplitude;
 
   // Output a of the combiner holds f = 4a + group
   always_comb begin
@@ -295,18 +308,71 @@ module tfoe_peak_search
       KIND_FREQ_PLUS:  wanted_output = 2'((peak_frequency + 4'd1) >> 2);
       default:         wanted_output = peak_frequency[3:2];
     endcase
-    wanted_value = mag_values[wanted_output];
   end
 
   always_ff @(posedge gated_clk) begin
     if (mag_valid && mag_refine) begin
-      unique case (mag_kind)
-        KIND_FREQ_MINUS:  freq_minus  <= wanted_value;
-        KIND_FREQ_PLUS:   freq_plus   <= wanted_value;
-        KIND_DELAY_MINUS: delay_minus <= wanted_value;
-        KIND_DELAY_PLUS:  delay_plus  <= wanted_value;
-      endcase
+      for (int k = 0; k < FIT_SLOTS; k++) begin
+        if (mag_kind == 3'(k)) begin
+          slot_real[k] <= fit_real[wanted_output];
+          slot_imag[k] <= fit_imag[wanted_output];
+        end
+      end
+    end else if (state == SQUARE) begin
+      slot_real[0] <= {slot_real[0][MAG_W-2:0], slot_real[0][MAG_W-1]};
+      slot_imag[0] <= {slot_imag[0][MAG_W-2:0], slot_imag[0][MAG_W-1]};
+    end else if (state == ROOT && bit_index == '0) begin
+      for (int k = 0; k < FIT_SLOTS - 1; k++) begin
+        slot_real[k] <= slot_real[k+1];
+        slot_imag[k] <= slot_imag[k+1];
+      end
+      slot_real[FIT_SLOTS-1] <= amplitude;
+      slot_imag[FIT_SLOTS-1] <= slot_imag[0];
     end
+  end
+
+  magnitude_t center_amplitude;
+  magnitude_t freq_minus;
+  magnitude_t freq_plus;
+  magnitude_t delay_minus;
+  magnitude_t delay_plus;
+
+  assign center_amplitude = slot_real[KIND_CENTER];
+  assign freq_minus       = slot_real[KIND_FREQ_MINUS];
+  assign freq_plus        = slot_real[KIND_FREQ_PLUS];
+  assign delay_minus      = slot_real[KIND_DELAY_MINUS];
+  assign delay_plus       = slot_real[KIND_DELAY_PLUS];
+
+  // ============================================================
+  // Fit amplitude datapath
+  // ============================================================
+
+  // Square sum one bit of each component a cycle from the top, using
+  // (2p + b)^2 = 4p^2 + b(4p + 1) for the prefix p already taken. Slot 0
+  // turns left each cycle, so its top bit is b and its low bits, under
+  // taken_mask, are p. After 19 turns it holds its value again.
+  logic [SQUARE_W-1:0] square_sum;
+  logic [SQUARE_W-1:0] next_square_sum;
+  magnitude_t          taken_mask;
+  logic [MAG_W+1:0]    real_term;
+  logic [MAG_W+1:0]    imag_term;
+
+  always_comb begin
+    real_term       = slot_real[0][MAG_W-1] ? {slot_real[0] & taken_mask, 2'b01} : '0;
+    imag_term       = slot_imag[0][MAG_W-1] ? {slot_imag[0] & taken_mask, 2'b01} : '0;
+    next_square_sum = {square_sum[SQUARE_W-3:0], 2'b00} + SQUARE_W'(real_term) + SQUARE_W'(imag_term);
+  end
+
+  // Restoring square root, two bits of the square sum per result bit
+  logic [ROOT_REM_W-1:0] root_remainder;
+  magnitude_t            root;
+  logic [ROOT_REM_W+2:0] root_trial;
+  logic                  root_bit;
+
+  always_comb begin
+    root_trial = {1'b0, root_remainder, square_sum[SQUARE_W-1 -: 2]} - {2'b00, root, 2'b01};
+    root_bit   = !root_trial[ROOT_REM_W+2];
+    amplitude  = {root[MAG_W-2:0], root_bit};
   end
 
   // ============================================================
@@ -336,19 +402,22 @@ module tfoe_peak_search
   // Interpolation sequence
   // ============================================================
 
-  // M0 is the largest M of the pair, so 2*M0 - M- - M+ is never negative.
-  // The neighbour registers hold until the next pair's refinement.
-  logic                  edge_peak;
-  logic                  flat;
-  logic                  freq_negative;
-  logic                  time_negative;
-  logic                  saturated;
-  logic [HALF_DEN_W-1:0] freq_half_den;
-  logic [HALF_DEN_W-1:0] delay_half_den;
-  logic [3:0]            time_fraction;
-  logic [6:0]            freq_fraction;
-  magnitude_t            freq_num_abs;
-  magnitude_t            delay_num_abs;
+  // A can rank a neighbour above the peak, so the half denominators are
+  // signed. The peak registers change when the next pair's scan ends, at
+  // least 512 cycles after the refinement reads, and the sequence must be
+  // done by then.
+  logic [2:0]                   amplitudes_left;
+  logic                         edge_peak;
+  logic                         flat;
+  logic                         freq_negative;
+  logic                         time_negative;
+  logic                         saturated;
+  logic signed [HALF_DEN_W-1:0] freq_half_den;
+  logic signed [HALF_DEN_W-1:0] delay_half_den;
+  logic [3:0]                   time_fraction;
+  logic [6:0]                   freq_fraction;
+  magnitude_t                   freq_num_abs;
+  magnitude_t                   delay_num_abs;
 
   assign freq_num_abs  = freq_negative ? freq_minus - freq_plus : freq_plus - freq_minus;
   assign delay_num_abs = time_negative ? delay_minus - delay_plus : delay_plus - delay_minus;
@@ -358,17 +427,60 @@ module tfoe_peak_search
       state <= IDLE;
     end else begin
       assert (state == IDLE || !(mag_valid && mag_refine));
+      assert (state == IDLE || !(candidate_valid && candidate_last));
 
       unique case (state)
         IDLE: begin
           if (mag_valid && mag_refine && mag_last) begin
-            state <= TERMS_BELOW;
+            amplitudes_left <= 3'(FIT_SLOTS - 1);
+            bit_index       <= TOP_BIT;
+            taken_mask      <= '0;
+            square_sum      <= '0;
+            state           <= SQUARE;
+          end
+        end
+
+        SQUARE: begin
+          square_sum <= next_square_sum;
+          taken_mask <= {taken_mask[MAG_W-2:0], 1'b1};
+          bit_index  <= bit_index - 5'd1;
+          if (bit_index == '0) begin
+            root_remainder <= '0;
+            root           <= '0;
+            bit_index      <= TOP_BIT;
+            state          <= ROOT;
+          end
+        end
+
+        // The delay slots are computed at d* = 0 or 127 as well, so that
+        // every slot takes its place, and their amplitudes go unused.
+        ROOT: begin
+          square_sum <= square_sum << 2;
+          root       <= amplitude;
+          bit_index  <= bit_index - 5'd1;
+
+          if (root_bit) begin
+            root_remainder <= ROOT_REM_W'(root_trial);
+          end else begin
+            root_remainder <= ROOT_REM_W'({root_remainder, square_sum[SQUARE_W-1 -: 2]});
+          end
+
+          if (bit_index == '0) begin
+            if (amplitudes_left == '0) begin
+              state <= TERMS_BELOW;
+            end else begin
+              amplitudes_left <= amplitudes_left - 3'd1;
+              bit_index       <= TOP_BIT;
+              taken_mask      <= '0;
+              square_sum      <= '0;
+              state           <= SQUARE;
+            end
           end
         end
 
         TERMS_BELOW: begin
-          freq_half_den  <= {peak_value, 1'b0} - HALF_DEN_W'(freq_minus);
-          delay_half_den <= {peak_value, 1'b0} - HALF_DEN_W'(delay_minus);
+          freq_half_den  <= HALF_DEN_W'({center_amplitude, 1'b0}) - HALF_DEN_W'(freq_minus);
+          delay_half_den <= HALF_DEN_W'({center_amplitude, 1'b0}) - HALF_DEN_W'(delay_minus);
           freq_negative  <= freq_plus < freq_minus;
           time_negative  <= delay_plus < delay_minus;
           edge_peak      <= peak_delay == 7'd0 || peak_delay == LAST_DELAY;
@@ -383,7 +495,7 @@ module tfoe_peak_search
         end
 
         LOAD_TIME: begin
-          flat       <= freq_half_den == '0 || (!edge_peak && delay_half_den == '0);
+          flat       <= (freq_half_den <= 0) || (!edge_peak && delay_half_den <= 0);
           remainder  <= REMAINDER_W'(delay_num_abs);
           divisor    <= SUM_W'({delay_half_den, 1'b0});
           quotient   <= '0;
@@ -452,15 +564,17 @@ module tfoe_peak_search
   // ============================================================
 
   // The rounded fraction is (floor(2x|num|/den) + 1) / 2, so one more
-  // quotient bit than the fraction needs is divided out above.
-  logic [2:0] time_step;
-  logic [5:0] freq_step;
+  // quotient bit than the fraction needs is divided out above. When
+  // |num| >= den every quotient bit is 1, which rounds to the full step x,
+  // so the limit to one step needs no compare of its own.
+  logic [3:0] time_step;
+  logic [6:0] freq_step;
   logic [9:0] time_offset;
   logic [9:0] freq_offset;
 
   always_comb begin
-    time_step = 3'((5'(time_fraction) + 5'd1) >> 1);
-    freq_step = 6'((8'(freq_fraction) + 8'd1) >> 1);
+    time_step = 4'((5'(time_fraction) + 5'd1) >> 1);
+    freq_step = 7'((8'(freq_fraction) + 8'd1) >> 1);
 
     if (flat || edge_peak) begin
       time_offset = '0;

@@ -62,6 +62,25 @@ STAGES = {
         "tfoe_reduced_eco1/final/final.def",
         "tfoe_reduced_eco1/final/final.v",
     ],
+    "tfoe_fast": [
+        "tfoe_fast/synth/1_synth.v",
+        "tfoe_fast/synth/1_synth.odb",
+        "tfoe_fast/scan/tfoe_scan.v",
+        "tfoe_fast/scan/tfoe_scan.odb",
+        "tfoe_fast/floorplan/tfoe_floorplan.odb",
+        "tfoe_fast/place/tfoe_global.odb",
+        "tfoe_fast/place/tfoe_place.odb",
+        "tfoe_fast/cts/tfoe_cts.odb",
+        "tfoe_fast/route/tfoe_global_route.odb",
+        "tfoe_fast/route/tfoe_route.odb",
+        "tfoe_fast/route/tfoe_route.def",
+        "tfoe_fast/route/tfoe_route.spef",
+        "tfoe_fast/eco/tfoe_eco.odb",
+        "tfoe_fast/eco/tfoe_eco.spef",
+        "tfoe_fast/final/final.odb",
+        "tfoe_fast/final/final.def",
+        "tfoe_fast/final/final.v",
+    ],
 }
 
 

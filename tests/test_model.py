@@ -32,8 +32,8 @@ def tone_set(delay, frequency, amplitude=12000):
     return estimates
 
 
-def flat_map(value=0):
-    return [[value] * model.FREQUENCIES for _ in range(model.HYPOTHESES)]
+def flat_spectra(value=0):
+    return [[(value, 0)] * model.FREQUENCIES for _ in range(model.HYPOTHESES)]
 
 
 def circular_error(freq, expected):
@@ -178,34 +178,34 @@ def test_combine_follows_phase_step():
 # ------------------------------------------------------------
 
 def test_peak_interpolation_by_hand():
-    magnitudes = flat_map(10)
-    magnitudes[70][7] = 610
-    magnitudes[70][8] = 1010
-    magnitudes[70][9] = 810
-    magnitudes[69][8] = 510
-    magnitudes[71][8] = 710
-    measured = model.peak_search(magnitudes)
+    spectra = flat_spectra(10)
+    spectra[70][7] = (610, 0)
+    spectra[70][8] = (1010, 0)
+    spectra[70][9] = (810, 0)
+    spectra[69][8] = (510, 0)
+    spectra[71][8] = (710, 0)
+    measured = model.peak_search(spectra)
     assert (measured.peak_delay, measured.peak_frequency) == (70, 8)
     assert (measured.time, measured.freq, measured.quality, measured.flat) == (49, 11, 171, False)
 
 
 def test_peak_ties_go_to_smaller_delay_then_frequency():
-    magnitudes = flat_map()
-    magnitudes[40][1] = 900
-    magnitudes[30][5] = 900
-    magnitudes[30][3] = 900
-    measured = model.peak_search(magnitudes)
+    spectra = flat_spectra()
+    spectra[40][1] = (900, 0)
+    spectra[30][5] = (0, -900)
+    spectra[30][3] = (-900, 0)
+    measured = model.peak_search(spectra)
     assert (measured.peak_delay, measured.peak_frequency) == (30, 3)
 
 
 def test_peak_at_minus_8_25_steps_is_496():
-    magnitudes = flat_map()
-    magnitudes[64][0] = 1000
-    magnitudes[64][15] = 900
-    magnitudes[64][1] = 700
-    magnitudes[63][0] = 500
-    magnitudes[65][0] = 500
-    measured = model.peak_search(magnitudes)
+    spectra = flat_spectra()
+    spectra[64][0] = (1000, 0)
+    spectra[64][15] = (900, 0)
+    spectra[64][1] = (700, 0)
+    spectra[63][0] = (500, 0)
+    spectra[65][0] = (500, 0)
+    measured = model.peak_search(spectra)
     assert (measured.time, measured.freq) == (0, 496)
 
 
@@ -217,22 +217,22 @@ def test_channel_at_minus_8_25_steps_is_496():
 
 @pytest.mark.parametrize("delay, time", [(0, -512), (127, 504)])
 def test_peak_at_delay_edge_is_not_interpolated(delay, time):
-    magnitudes = flat_map()
-    magnitudes[delay][8] = 1000
-    magnitudes[delay][7] = 400
-    magnitudes[delay][9] = 400
-    magnitudes[1 if delay == 0 else 126][8] = 900
-    measured = model.peak_search(magnitudes)
+    spectra = flat_spectra()
+    spectra[delay][8] = (1000, 0)
+    spectra[delay][7] = (400, 0)
+    spectra[delay][9] = (400, 0)
+    spectra[1 if delay == 0 else 126][8] = (900, 0)
+    measured = model.peak_search(spectra)
     assert (measured.peak_delay, measured.time, measured.freq, measured.flat) == (delay, time, 0, False)
 
 
 def test_flat_row_gives_no_estimate():
-    magnitudes = flat_map()
-    magnitudes[10] = [500] * model.FREQUENCIES
-    measured = model.peak_search(magnitudes)
+    spectra = flat_spectra()
+    spectra[10] = [(500, 0)] * model.FREQUENCIES
+    measured = model.peak_search(spectra)
     assert (measured.peak_delay, measured.peak_frequency) == (10, 0)
     assert measured.flat and measured.quality == 0
-    assert model.peak_search(flat_map()).flat
+    assert model.peak_search(flat_spectra()).flat
 
 
 # ------------------------------------------------------------
@@ -247,7 +247,7 @@ def test_pure_delay(delay):
 
 
 @pytest.mark.parametrize("frequency, tolerance", [(0, 1), (1, 1), (-3, 1), (5, 1),
-                                                  (2.2, 16), (-3.1, 16), (6.15, 16)])
+                                                  (2.2, 4), (-3.1, 4), (6.15, 4)])
 def test_pure_frequency_offset(frequency, tolerance):
     measured = model.measure_set(tone_set(0, frequency), 2).measurements[0]
     assert measured.peak_delay == 64 and measured.time == 0
