@@ -625,11 +625,10 @@ irq_level         regs    1     any IRQ_STATUS bit whose IRQ_ENABLE bit is 1, to
 
 Release 1.1 changes the register port of the reduced outline, which goes to
 tapeout, as a functional ECO on its routed database. The base outline and the
-release 1.0 sources stay as they are, so that ``make`` rebuilds both outlines
-of release 1.0, and the change is the patch ``eco/tfoe_eco1.patch``, which
-make applies to a copy of the RTL and bench.
+RTL sources stay as they are, and the change is the patch
+``eco/tfoe_eco1.patch``, which make applies to a copy of the RTL and bench.
 
-In release 1.0 the register-port reset reaches the request hold register two
+In the RTL sources the register-port reset reaches the request hold register two
 ``reg_clk`` edges after the pin, through the synchronous internal reset, so a
 request first sampled at one of those two edges can still be executed. In
 release 1.1 the hold register ``held_request`` has an asynchronous clear,
@@ -678,9 +677,8 @@ front-end rate), for a chip that serves more carriers from one block. It is
 a drop-in for the reduced outline with ECO 1: the outline, every pin, the
 macros and their placement rules, ``LANES`` = 7, ``reg_clk``, scan, the
 modes, the port budgets in picoseconds and the cycle targets are those of
-release 1.1. The release 1.1 sources stay as they are, and the grade's RTL
-is release 1.0's with ECO 1's patch and ``eco/tfoe_fast.patch`` applied in
-that order to a copy.
+release 1.1. The grade's RTL is that of the sources with ECO 1's patch and
+``eco/tfoe_fast.patch`` applied in that order to a copy.
 
 11.1 Budgets
 ------------
@@ -709,14 +707,14 @@ therefore reaches only the output register and the buffer's read side, 36
 flops on one load enable. ``rpt_valid`` is the output valid gated by the core
 reset synchronizer's output, as before.
 
-A word is offered two ``core_clk`` cycles later than in release 1.1, and the
+A word is offered two ``core_clk`` cycles later than without the stage, and the
 stage passes one word per cycle while ``rpt_ready`` is 1. The report side
 holds up to seven words. A pair's credit is still returned when its word
 leaves the FIFO, which is safe because the buffer takes a word only into a
 free entry. ``reporting`` (STATUS.REPORTING) is 1 while the FIFO or the stage
 holds a word. The stage adds 101 flops and about 60 um^2, and nothing per
-pass, so the sustained run gives 45,359 cycles per occasion as before and a
-report latency of 45,424 cycles, two more than release 1.1.
+pass, so the sustained run gives 45,362 cycles per occasion, as on the base
+RTL, and a report latency of 45,617 cycles, two more.
 
 The two one-cycle loops, each lane's 24-bit accumulator and the running
 maximum's compare-and-select, are unchanged.

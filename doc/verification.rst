@@ -73,7 +73,9 @@ points          sets of 2, 3 and 4 points (R1); a POINTS write during the last o
 carriers        two interleaved carriers with different offsets (R3); offsets of -8.25 and +7.9
                 frequency steps (R4); filter shift changes
 edges           full-scale estimates of (-32768, -32768) (R5); an all-zero pair (R6); peaks at
-                d = 0 and d = 127; COMMAND.CLEAR
+                d = 0 and d = 127; COMMAND.CLEAR; pairs whose fit amplitudes give a negative
+                denominator in frequency and in delay, and fractions at the one-step limit in both
+                (section 9)
 lanes           one three-point set whose pairs tie seven delays, one in every lane, so that an
                 error of one unit in any lane's rotated terms moves a peak (section 4)
 framing         each kind of framing error, a missing ``last`` on a set's final beat and
@@ -89,7 +91,7 @@ reset_sweep     core reset and register-port reset of the minimum length at ever
                 and of a write, each followed by an access in the first cycle after it (R7,
                 section 5)
 registers       every register's reset value and access type, W1C against a new event, unmapped
-                addresses
+                addresses; its one set is the refinement case of section 9
 ==============  ====================================================================================
 
 4. Lane arithmetic
@@ -280,8 +282,8 @@ COMMAND is not written, since its effect shows only after a full set.
 The speed grade (release 1.2) runs the locked bench on its patched RTL, the
 copy with ECO 1's patch and ``eco/tfoe_fast.patch``, through the sign-off
 configuration ``signoff/tfoe_fast.toml``. The eleven runs pass, and the
-sustained run gives 45,359 cycles per occasion and a report latency of
-45,424 cycles, two more than release 1.1, from the report port's output
+sustained run gives 45,362 cycles per occasion and a report latency of
+45,617 cycles, two more than the base RTL, from the report port's output
 stage. The mutant draw on the patched RTL caught 28 of 30 mutants over all
 modules and 18 of 20 in control logic. Mutants 27, 91 and 108 of that draw
 survive on the ECO 1 copy as well: an exponent slot compare and two bits of
@@ -316,3 +318,42 @@ keeps its 904.2 ps window, since the bench is locked for the grade. It runs
 in zero delay, in which the clear acts at once, so the window rests on the
 timing of the pin's path in either case (section 7), which sign-off holds to
 the grade's 813.8 ps.
+
+9. Refinement accuracy
+======================
+
+The fits of the specification, section 3.7, are checked by
+``tests/test_refinement.py`` on the model, and through the cases on the RTL.
+The tests are listed below.
+
+=============================================  ====================================================================
+Test                                           Check
+=============================================  ====================================================================
+first set after reset                          one set of 2 points after reset, CTRL 0x00000222, reference
+                                               (12000, 0), point 1 at a delay of 10 samples and -6.328125 steps
+                                               with a start phase of pi/8: the report word has time 80 and
+                                               freq 619
+random pairs                                   96 noise-free equal-amplitude pairs, seed 1, delays -20 to +20,
+                                               offsets -7 to +7 steps, random phase and amplitude: t and fr within
+                                               the accuracy of section 3.7, and no further from the offset than
+                                               the nearest hypothesis plus half a unit
+worst pair                                     the pair of largest fr error found by a search around the case in
+                                               which M takes the farther hypothesis (4.30/64 step)
+amplitude, fraction, flat                      A is the floor of the magnitude, the fraction is limited to one
+                                               step, a denominator below zero gives a flat estimate in frequency
+                                               and in delay, and a neighbour above the peak moves the fraction
+                                               past half a step
+=============================================  ====================================================================
+
+On the model with the fits on M, the first test gives time 80 and freq 635,
+and 70 of the 96 random pairs miss the accuracy, the worst by 24.6/64 step.
+The ``registers`` case carries the first test's set, so the bench checks the
+word 619 against the RTL, and ``edges`` carries pairs that reach the one-step
+limit (unlimited fractions of 106/64 step and 18/8 sample) and negative
+denominators in both fits.
+
+The cases' channels carry 2% noise, reference taps and level steps between
+occasions. Every set stays within the accuracy of section 3.7 except the
+first ``edges`` set, whose three saturated products are equal in every
+occasion and add a component at zero offset. Its pair 2 lies 5.4/64 step from
+the offset, and the generator holds it to 6/64.
