@@ -357,3 +357,19 @@ occasions. Every set stays within the accuracy of section 3.7 except the
 first ``edges`` set, whose three saturated products are equal in every
 occasion and add a component at zero offset. Its pair 2 lies 5.4/64 step from
 the offset, and the generator holds it to 6/64.
+
+The locked bench checks A only where it moves a reported fraction, so a
+module test of the peak search (``tests/test_peak_search.py`` with
+``tests/peak_search_tb.sv``) drives ``tfoe_peak_search`` alone in the
+combiner's item order and timing and compares every measurement with the
+model. Its 70 pairs, from a fixed seed, include zero and negative
+denominators with non-zero data in both fits, fractions at and past the
+one-step limit, amplitudes on both sides of 2^18, peaks at d = 0 and d = 127
+right after an interior pair, ties and frequency wrap. It resets the block at
+eight points of the amplitude sequence and requires that the interrupted pair
+and the next one give no measurement and that every later pair match the
+model. The test fails on each of six faults that the locked bench lets
+through: A bit 0, bit 2 or bit 18 stuck at 0, ``<`` in place of ``<=`` in the
+delay flat test, the d = 127 edge test dropped, and the sequence's reset
+removed. A reset in the cycle of the measurement hides the measurement with
+or without that reset, so that one point cannot catch the last fault.
