@@ -256,3 +256,36 @@ signoff-10, not by the review, whose remark on F1 had named the cause; the
 ECO round's buffer cleared it in sign-off runs signoff-11 and signoff-12,
 the last with ``--release``. The covers hold for
 that build; release 1.2's clean-checkout run has not been made.
+
+6. Findings of the refinement review
+====================================
+
+The fits on the fit amplitude A (specification, section 3.7) were reviewed
+apart from their writing, with the RTL, the model, the tests and the speed
+grade's placed database in hand. The review compared a stand-alone bench of
+the peak search with the model over 2,400 pairs, which matched exactly,
+injected 21 faults into the new logic and ran the locked bench on each, swept
+the model over about 11,000 noise-free pairs, and read the new paths' slack
+at placement at 813.8 ps. It found no fault in the RTL. The locked bench
+caught 15 of the faults and let the six below through.
+
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+ID     Failing case                                                         Severity  Fix                                                          Cover                             Status
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+H1     A bit 0 or bit 2 stuck at 0 passes the locked bench, since an        medium    a module test of the peak search against the model           ``tests/test_peak_search.py``     caught by the
+       error of a few units in A rarely moves a rounded fraction                                                                                   and its fault cases               module test
+H2     No case has a delay denominator of exactly 0, so ``<`` in place of   medium    the module test's pairs include zero denominators with       ``tests/test_peak_search.py``     caught by the
+       ``<=`` in the delay flat test passes                                           non-zero data in both fits                                                                     module test
+H3     The only peak at d = 127 follows reset, so dropping the edge test    medium    the module test puts peaks at d = 0 and 127 after interior   ``tests/test_peak_search.py``     caught by the
+       passes                                                                         pairs                                                                                          module test
+H4     No core reset lands inside the amplitude sequence                    medium    the module test resets at eight points of the sequence       ``tests/test_peak_search.py``     caught by the
+                                                                                                                                                                                     module test
+H5     A bit 18 never switches in the block, since ``|S|`` stays below      low       none in the RTL; the module test drives amplitudes above     ``tests/test_peak_search.py``     open, no failure
+       2^18 with the bounds of sections 3.3 to 3.5, so a mutant there                 2^18
+       cannot be seen at the ports
+=====  ===================================================================  ========  ===========================================================  ================================  =================
+
+The accuracy of section 3.7 held over the review's sweeps, the worst being
+1.03/8 sample and 4.31/64 step, so it rests on sampling, not on a proof. The
+new paths kept 106 to 150 ps at placement, and the block's worst path stayed
+in the combiner's magnitude stage at +5.3 ps.
