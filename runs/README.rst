@@ -68,6 +68,19 @@ signoff-10   speed grade         sign-off fail    +23.8      0         +9.9     
 fast-1       speed grade         ECO, again       +23.8      0         +10.0      0         0      10,758
 signoff-11   speed grade         sign-off         +23.8      0         +10.0      0         0      10,758
 signoff-12   speed grade         sign-off         +23.8      0         +10.0      0         0      10,758
+refine-1     base outline        placement        +55.3      0         +23.4      -         -      10,893
+refine-1     base outline        clock tree       +7.7       0         +7.3       -         -      -
+refine-1     reduced outline     placement        +51.8      0         +24.7      -         -      10,896
+refine-1     reduced outline     clock tree       +39.5      0         +7.8       -         -      -
+refine-1     reduced outline     detailed route   +36.6      0         -1.2       0         0      -
+refine-1     reduced outline     ECO              +36.5      0         +9.7       0         0      -
+refine-1     ECO 1               ECO              +36.9      0         +9.7       -         0      -
+refine-1     speed grade         placement        +5.0       0         +23.1      -         -      10,975
+refine-1     speed grade         clock tree       +0.3       0         +9.1       -         -      -
+refine-1     speed grade         detailed route   -2.6       -2.9      +3.8       0         0      -
+refine-1     speed grade         ECO              +10.8      0         +7.5       0         0      -
+signoff-13   speed grade         sign-off fail    +10.8      0         +7.5       0         0      11,083
+signoff-14   ECO 1               sign-off fail    +36.9      0         +9.7       -         0      10,970
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -79,8 +92,10 @@ signoff-6.rst, release-1.0.rst, eco1-1.rst (with signoff-7) and eco1-2.rst
 ``make signoff`` of the three levels at commit 4eedf73. The speed grade
 ``tfoe_fast`` has fast-trial.rst, the tapeout RTL placed at 813.8 ps, and
 fast-1.rst, its build from the patched RTL to sign-off (with signoff-10 to
-signoff-12),
-whose routed layout is in ``tfoe_fast.png``. From fast-trial on, hold at
+signoff-12). refine-1.rst lays every level out afresh from the RTL with
+the fits on A, from a clean clone of commit 5f0c378, and its sign-off runs
+are rows of their own. ``tfoe_reduced.png``, ``tfoe_reduced_eco1.png`` and
+``tfoe_fast.png`` are its routed layouts. From fast-trial on, hold at
 placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
 route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.
@@ -117,9 +132,9 @@ Command                            Result
 =================================  ==================================================
 
 The placed layout of place-4 is in ``place.png`` and the routed layout of
-clean-1 in ``route.png``, that of the reduced outline (reduced-1, rebuilt
-unchanged from release 1.0) in ``tfoe_reduced.png``, and that of ECO 1 (run
-eco1-2) in ``tfoe_reduced_eco1.png``.
+clean-1 in ``route.png``. The routed layouts of the reduced outline, ECO 1
+and the speed grade from run refine-1 are in ``tfoe_reduced.png``,
+``tfoe_reduced_eco1.png`` and ``tfoe_fast.png``.
 
 Run signoff-4 judged clean-1's build with ``--record``, which renewed
 ``signoff.csv``, and passed every check:

@@ -9,7 +9,7 @@ one 32-bit word per pair. It is one flat ASAP7 block with 16 SRAM macros,
 clocked at 1105.92 MHz, with a 245.76 MHz register port and full scan. A
 speed grade of the tapeout block, `tfoe_fast`, runs its core at 1228.8 MHz.
 
-![Routed layout of the reduced outline, release 1.0](runs/tfoe_reduced.png)
+![Routed layout of the reduced outline, run refine-1](runs/tfoe_reduced.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the test plan is in
@@ -22,59 +22,59 @@ are in [doc/interface.rst](doc/interface.rst), the test plan is in
 The block is delivered in two outlines from one scan netlist: the base
 outline `tfoe` (W by W, W = 207.36 um) for the chip floorplan review, and the
 reduced outline `tfoe_reduced`, whose east edge moves in by 4% of W to
-199.065 um, for tapeout. Both are release 1.0. Release 1.1 is ECO 1 on the
-reduced outline, `tfoe_reduced_eco1`, which goes to tapeout in its place: it
-clears the register port's held request with the reset pin, so that no
-request sampled after `reg_rst_n` falls is executed (doc/interface.rst,
-section 1.3). The base outline stays at release 1.0. The speed grade
-`tfoe_fast`, planned as release 1.2, is the tapeout level closed with
-`core_clk` at 813.8 ps (1228.8 MHz) as a drop-in macro with the same outline,
-pins, port budgets and cycle targets; its RTL adds an output stage at the
-report port (doc/spec.rst, section 11).
+199.065 um. ECO 1, `tfoe_reduced_eco1`, is the reduced outline with a
+functional ECO that clears the register port's held request with the reset
+pin, so that no request sampled after `reg_rst_n` falls is executed
+(doc/interface.rst, section 1.3); it goes to tapeout. The speed grade
+`tfoe_fast` is the tapeout level closed with `core_clk` at 813.8 ps (1228.8
+MHz) as a drop-in macro with the same outline, pins, port budgets and cycle
+targets; its RTL adds an output stage at the report port (doc/spec.rst,
+section 11).
 
-The table gives each target of the specification against the measurement of
-release 1.1, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of the
-three levels at commit 4eedf73 ([runs/release-1.1.rst](runs/release-1.1.rst)).
-Its figures for the two outlines equal release 1.0's, and the two outlines'
-netlists and databases equal release 1.0's byte for byte; ECO 1's equal those
-of run eco1-2 and its sign-off run signoff-9 ([runs/eco1-2.rst](runs/eco1-2.rst)).
-Sign-off figures are the sign-off command's, and the others come from the
-project's own checks in the same run. The speed grade's column is run fast-1
-in the development checkout, with sign-off runs signoff-11 and signoff-12
-([runs/fast-1.rst](runs/fast-1.rst)); it is not yet a release.
+The RTL sources fit the peak interpolation on the fit amplitude A
+(doc/spec.rst, section 3.7), which changes every netlist of releases 1.0 and
+1.1 and of run fast-1. Run refine-1 ([runs/refine-1.rst](runs/refine-1.rst))
+lays the levels out afresh from a clean clone of commit 5f0c378. The table
+gives each target against that run. The run took ECO 1 and the speed grade
+through sign-off, where both failed the `clocks` check on port skew, and ECO
+1 also on the slew of one clock pin; every other check of both passed. It
+routed the reduced outline through its ECO round and views, and placed the
+base outline and built its clock tree. The base outline's route, ECO round,
+views and sign-off, and the reduced outline's sign-off, whose `frozen` table
+starts from the base outline's final database, are still to run. Figures
+marked "flow" are the flow's own reports; the others are the sign-off
+command's or the project's own checks in the same run.
 
-| Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` (run fast-1) |
+| Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` | SIGNOFF PASS, 31 checks, `--release` (signoff-12) |
-| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2 | 41,278 um^2, outline kept (`frozen`) |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +40.6 ps (TT +150.9, FF +206.5) | +20.2 ps (TT +133.5, FF +194.9) | +19.9 ps (TT +135.4, FF +194.6) | at 1228.8 MHz: +23.8 ps (TT +115.4, FF +156.9) |
-| Hold at SS, TT and FF, both modes | not negative | +18.6, +13.9, +9.9 ps | +22.5, +16.0, +9.0 ps | +22.5, +16.4, +9.1 ps | +13.8, +14.7, +10.0 ps |
-| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,359 (bench `workload`) | 45,359 | 45,359 | 45,359 |
-| Report latency less 2,304 per pass | at most 6,500 | 45,422 - 43,776 = 1,646 | same netlist | 1,646 | 45,424 - 43,776 = 1,648 |
-| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 81,753 synthesized at LANES = 7 | same netlist | 81,754 synthesized from the patched RTL | 82,189 synthesized from the patched RTL |
-| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.04% | 53.33% | 53.33% | 53.58% |
-| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.35% | 0.51% | 0.51% | 0.70% (from its own scan netlist) |
-| SLVT share of cells | at most 32% | 11.47% | 11.43% | 11.43% | 11.88% |
-| Port registers against the mean clock arrival | within 45 ps | -12.2 to +21.3 ps west, -12.2 to +10.4 ps north | +3.3 to +43.8 ps west, +15.8 to +24.6 ps north | +3.2 to +43.7 ps west, +15.9 to +24.2 ps north | -2.2 to +16.6 ps west, -23.0 to +17.2 ps north (limit 40.7 ps) |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Slew at every pin | at most 320 ps | no pin over the limit | no pin over the limit | no pin over the limit | no pin over the limit; clock pins at most 44.7 ps at TT (limit 60 ps) |
-| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW | 1.12% (7.8 mV) at 64.5 mW | 0.93% (6.5 mV) at 72.1 mW, 2.23 and 1.34 mW per SRAM |
-| Pins kept (north, west, south, notch; east order) | unchanged | reference | ports, logic and pins kept (`frozen`); 144 pins unchanged, 78 east pins on the new edge in the same order (`make pin-compare` on the two built lists) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
-| Line and branch coverage | at least 90% | 99.5% and 98.1% | same RTL and bench | 99.5% and 98.1% on the patched RTL | 99.5% and 97.9% on the patched RTL |
-| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | 97% and 90% | 97% and 90% on the patched RTL | 93% (28 of 30) and 90% (18 of 20) on the patched RTL |
+| Sign-off verdict | SIGNOFF PASS | not yet run | not yet run | SIGNOFF FAIL (signoff-14): 28 checks passed, `clocks` failed on port skew and on one clock pin's slew (below) | SIGNOFF FAIL (signoff-13): 28 checks passed, `clocks` failed on port skew (below) |
+| Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2, outline kept (`frozen`) | 41,278 um^2, outline kept (`frozen`) |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | flow, clock tree: +7.7 ps | flow, after the ECO round: +36.5 ps | +36.9 ps (TT +154.3, FF +204.5) | at 1228.8 MHz: +10.8 ps (TT +102.9, FF +148.5) |
+| Hold at SS, TT and FF, both modes | not negative | flow, clock tree: +7.3 ps (worst of SS and FF) | flow, after the ECO round: +9.7 ps (worst of SS and FF) | +24.5, +13.9, +9.7 ps | +24.6, +16.1, +7.5 ps |
+| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,362 (bench `workload`) | same RTL | 45,362 | 45,362 |
+| Report latency less 2,304 per pass | at most 6,500 | 45,615 - 43,776 = 1,839 | same RTL | 1,839 | 45,617 - 43,776 = 1,841 |
+| Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 83,746 synthesized at LANES = 7 | same netlist | 83,747 synthesized from the patched RTL | 83,910 synthesized from the patched RTL |
+| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | flow, placed: 50.7% | flow, placed: 53.1% | 54.17% | 54.47% |
+| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | not yet measured | not yet measured | 0.53% | 1.16% (from its own scan netlist) |
+| SLVT share of cells | at most 32% | flow, clock tree: 10.6% | flow, clock tree: 10.7% | 10.66% | 11.14% |
+| Port registers against the mean clock arrival | within 45 ps | not yet measured | not yet measured | sign-off port skew 48.2 ps at SS against 45.21 ps, on `u_peak_search/freq_half_den[1]`, the first flop of scan chain 12 (2 of 240 over; TT 35.3, FF 28.0 ps); the flow's report: -15.1 to +7.7 ps west, -31.3 to +5.6 ps north | sign-off port skew 46.5 ps at SS against 40.69 ps, on `u_conj_product/k3[19]`, the register behind `scan_out[0]` (TT 38.8, FF 35.0 ps); the flow's report: -5.2 to +38.5 ps north, +0.5 to +16.1 ps west (limit 40.7 ps) |
+| Router violations, DRC, LVS | none | not yet routed | 0 (flow), DRC and LVS not yet run | 0, 0, clean | 0, 0, clean |
+| Slew at every pin | at most 320 ps | not yet routed | flow, after the ECO round: no violation | no pin over the limit; one clock pin at 110.7 ps at TT against 60 ps | no pin over the limit; clock pins at most 37.9 ps at TT (limit 60 ps) |
+| Static IR drop | at most 3% per rail | not yet run | not yet run | 1.57% (11.0 mV) at 64.6 mW | 0.94% (6.6 mV) at 72.0 mW |
+| Pins kept (north, west, south, notch; east order) | unchanged | reference | not yet compared | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1` on the built lists) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
+| Line and branch coverage | at least 90% | 99.5% and 98.7% | same RTL and bench | 99.5% and 98.7% on the patched RTL | 99.5% and 98.5% on the patched RTL |
+| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | same RTL and bench | 97% (29 of 30) and 90% (18 of 20) on the patched RTL | 93% (28 of 30) and 90% (18 of 20) on the patched RTL |
 
 ECO 1 has targets of its own, set from the patch, which the sign-off command
-measures against the reduced outline's final database. The cell targets were
-restated for run eco1-2, whose new flop keeps the old register's name, as
-[runs/eco1-2.rst](runs/eco1-2.rst) explains; the nets target is the one set
-before run eco1-1.
+measures against the reduced outline's final database. Its new flop keeps
+the old register's name, as [runs/eco1-2.rst](runs/eco1-2.rst) explains.
 
-| ECO 1 target | Limit | Release 1.1 |
+| ECO 1 target | Limit | Run refine-1 |
 |---|---|---|
 | Cells added (AO22 and inverter of the scan mux, tie) | at most 3 | 3 |
 | Cells removed | none | 0 |
 | Cells resized and moved (the replaced register, under its name) | at most 1 each | 1 and 1 |
-| Nets rerouted | at most 60 | 52 |
+| Nets rerouted | at most 60 | 60 |
 | Routed clean at the first attempt, without a list of pins | yes | yes |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
@@ -88,11 +88,11 @@ logic to the reduced outline's, except for the replaced register.
 ## RTL freeze
 
 The RTL is frozen at `LANES` = 7. The die side is W = 207.36 um, which the
-50% rule gives for 10,612 um^2 of scan-netlist cells, 182.7 um^2 of taps and
+50% rule gave for 10,612 um^2 of scan-netlist cells, 182.7 um^2 of taps and
 8,618 um^2 of macros. The die is 42,998 um^2 and the notched core 0.895 W^2 =
-38,483 um^2. Synthesis gives 81,753 cells, of which 45,892 are in the
-correlator array, and the routed block of run clean-1 holds 80,296 cells
-without fill.
+38,483 um^2. Synthesis of the RTL sources gives 83,746 cells and
+10,356 um^2, of which 45,787 cells are in the correlator array; the fits on
+A added 272 um^2 to the 10,084 um^2 of the RTL before them.
 
 ## Tools
 
@@ -108,20 +108,21 @@ of SIGNOFF PASS counts as signed off.
 make test
 ```
 
-It runs the model tests and the report quantizer's module test, `signoff run
-signoff/tfoe.toml --only lock,design,bench,coverage,mutants`, the same run
-with `--only lock,design,bench` on ECO 1's and on the speed grade's patched
-RTL, the flow through global placement of both outlines with the floorplan
-and scan plan check, the speed grade's synthesis and scan stage, `signoff run
---early` on every level (both outlines at global placement, ECO 1 and the
-speed grade on their patched synthesis), the floorplan check's fault case on
-both outlines, the pin comparisons with their fault cases, the build-hash
-checks of ECO 1's synthesis and their fault cases, the speed grade's chain 15
-against release 1.1's with its fault case, and the scan-shift, four-state and
-register-port reset simulations with their fault cases, the last on release
-1.0's RTL, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
-which took 15 minutes from a clean clone of commit a26d9c8 without HOME, on
-the machine below while an ECO round ran beside it.
+It runs the model tests, the refinement tests and the module tests of the
+report quantizer and the peak search, `signoff run signoff/tfoe.toml --only
+lock,design,bench,coverage,mutants`, the same run with `--only
+lock,design,bench` on ECO 1's and on the speed grade's patched RTL, the flow
+through global placement of both outlines with the floorplan and scan plan
+check, the speed grade's synthesis and scan stage, `signoff run --early` on
+every level (both outlines at global placement, ECO 1 and the speed grade on
+their patched synthesis), the floorplan check's fault case on both outlines,
+the pin comparisons with their fault cases, the check of ECO 1's synthesis
+against run refine-1's hashes with its fault cases, the speed grade's chain
+15 against the base scan netlist's with its fault case, and the scan-shift, four-state and
+register-port reset simulations with their fault cases, the last on the RTL
+sources, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
+which took 21 minutes from a clean clone of commit e41de89 without HOME, on
+the machine below while run refine-1 routed beside it.
 
 ## Flow
 
@@ -141,16 +142,16 @@ scans it at 813.8 ps, and runs the shared stages from the floorplan on in
 | `make OUTLINE=reduced ECO=eco1 finish` | ECO 1: patched synthesis, patch, ECO stage, fill and GDS |
 | `make fast-trial` | the tapeout RTL synthesized and placed at 813.8 ps, with the placed report |
 | `make build-fast` | the speed grade from its patched RTL to fill, GDS and views, with the clock report on its tree |
-| `make signoff-grade` | release 1.2: the speed grade and the levels that its `[frozen]` table starts from, its sign-off, its own checks and the hashes of the rebuilt release 1.1 levels |
+| `make signoff-grade` | the speed grade and the levels that its `[frozen]` table starts from, its sign-off and its own checks |
 | `make views` | hand-off views: GDS, LEF, pin list, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | both outlines, ECO 1 and the speed grade: every stage, the views, the sign-off command and the project's own checks |
 | `make early` | sign-off's early run on the placed database |
 | `make check-floorplan` | placed database held to the floorplan and scan plan |
 | `make pin-compare`, `make pin-compare-eco1` | the two outlines' pin lists compared; ECO 1's against the reduced outline's |
 | `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
-| `make fast-checks` | the speed grade's own checks: scan shift, chain 15 against release 1.1, four-state, register-port reset, pins against the tapeout level |
+| `make fast-checks` | the speed grade's own checks: scan shift, chain 15 against the base scan netlist's, four-state, register-port reset, pins against the tapeout level |
 | `make model-compare` | the SS model against flat timing on port paths |
-| `make build-hashes`, `make build-hashes-eco1` | the build's netlists and databases against release 1.0's (`runs/release-1.0.sha256`) and ECO 1's against run eco1-2's (`runs/eco1-2.sha256`) |
+| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against run refine-1's list (`runs/refine-1.sha256`, `HASH_LIST`); the list of this build written to `build/hashes/levels.sha256` |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
@@ -173,53 +174,63 @@ cores and 47 GB ([runs/release-1.1.rst](runs/release-1.1.rst), with the
 gate's timeline); the plan in [runs/memory.rst](runs/memory.rst), section 6,
 had estimated 4 hours 50 minutes to 5 hours 5 minutes.
 
-With the speed grade, `make signoff` builds and signs off four levels. From
-the stage times of run fast-1 ([runs/fast-1.rst](runs/fast-1.rst)), the grade
-adds its route round (45 minutes) and ECO round (26 to 27 minutes), which take
-turns on the pool with the other levels' rounds, and its sign-off run of 6
-jobs (33 minutes), which fits beside no other sign-off run; its synthesis,
-placement, clock tree and views (about 25 minutes) run beside the other
-rounds. The four levels would therefore take about 6 hours 15 minutes on the
-same machine, an estimate that no run has measured. Release 1.2 is the
-shorter `make signoff-grade`: the base outline's synthesis and scan, the
-reduced outline and ECO 1 to their final databases, and the grade, about 4
-hours by the same stage times (five router rounds in turn, 155 minutes in
-this session's builds).
+With the speed grade, `make signoff` builds and signs off four levels. In
+run refine-1 ([runs/refine-1.rst](runs/refine-1.rst)) the router's rounds at
+14 threads took 42 to 43 minutes for a route and 18 to 28 minutes for an ECO
+round, and they take turns on the pool. The four levels have seven such
+rounds (about 3 hours 45 minutes) and four sign-off runs of about 35 minutes
+each, which fit beside no round, so the whole run is estimated at about 6
+hours 30 minutes; no run has measured it.
 
 ## Releases
+
+Releases 1.0 and 1.1 are of the RTL before the fits on A, whose sources
+are those of commit 4a6347b and earlier.
 
 | Release | Commit | Date | Result |
 |---|---|---|---|
 | 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
 | 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
-| 1.2 | - | - | not run: the clean-checkout `make signoff-grade SIGNOFF_ARGS=--release` of the speed grade and the levels that its `[frozen]` table starts from is the next run; run fast-1 built the grade in the development checkout, and its sign-off run signoff-12 gave SIGNOFF PASS with `--release` (31 checks) ([runs/fast-1.rst](runs/fast-1.rst)) |
+| 1.2 | - | - | not made: the RTL sources changed to the fits on A (commit 5f0c378) before its clean run; run fast-1 had signed off the grade of the earlier RTL (signoff-12, `--release`, [runs/fast-1.rst](runs/fast-1.rst)) |
 
 ## Open items
 
-`signoff/pending` holds no row. Release 1.2 has not been run: the speed
-grade was built and signed off in the development checkout (run fast-1),
-while the shared flow scripts were being changed for it, and the
-clean-checkout `make signoff-grade SIGNOFF_ARGS=--release` that makes it a
-release, with the hashes of the release 1.1 levels that it rebuilds
-(`make build-hashes-grade`), is the next run. The grade is not a release
-until then.
+`signoff/pending` holds no row. Both sign-off runs of run refine-1 failed
+the `clocks` check, and neither level is signed off. On the speed grade the
+last flop of scan chain 0, which drives `scan_out[0]`, sits 46.5 ps from the mean arrival of the port registers at SS, against
+40.69 ps. On ECO 1 the first flop of scan chain 12, which takes
+`scan_in[12]`, sits 48.2 ps early against 45.21 ps (2 of 240 port registers
+over), and the clock pin of `u_conj_product/reference_real_digits[17]`
+reaches 110.7 ps of slew at TT against 60 ps, on a leaf net whose buffer
+lies 68 um east of it. The clock-tree stage's port group and the project's
+clock report take only the registers of the west and north ports, while the
+sign-off command also counts the registers at both ends of every scan chain,
+and the ECO round splits clock nets for sink slew only on the speed grade
+(`CLOCK_SINK_SLEW`). Those two changes touch stages that every level shares,
+so they belong in the next run of all levels. The reduced outline has ECO
+1's clock tree, which ECO 1's `frozen` check holds, so its sign-off would
+meet the same two items.
 
-The shared scripts changed for the grade only where the release 1.1 levels
-keep their output: the core period became a variable of the mode SDCs, and
-synthesis takes the ABC period from the command line. A clean clone's
-synthesis and scan of the base outline equal release 1.0's hashes (4 of 4),
-and ECO 1's synthesis equals run eco1-2's (3 of 3, `make
-build-hashes-eco1-synth` in CI). The reduced outline and ECO 1, rebuilt in
-the development checkout from scripts of several commits and on a loaded
-machine, gave release 1.0's and eco1-2's DEF, SPEF and netlists, while their
-global-route, routed, ECO and final databases differ as in run route-red-t14,
-one list that the DEF does not carry ([runs/fast-1.rst](runs/fast-1.rst),
-section 6). The router takes 14 threads in the stages that gave release
-1.0's databases byte for byte at 14 threads; the reduced outline's route did
-not and keeps 8. `make build-hashes-eco1` failed on release 1.1's build
-because ECO 1's synthesis netlist carried the build link's target in its
-`src` paths; the paths are now written under `build/`, and the reference line
-of that netlist was renewed with the reason in `runs/eco1-2.sha256`.
+Run refine-1 has not finished the base
+outline (route, ECO round, views and sign-off) or the reduced outline's
+sign-off, whose `frozen` table starts from the base outline's final
+database. The own checks that need the base outline (the pin comparison of
+the two outlines, and the scan-shift and four-state runs on its final
+netlist) and the hash list of every level (`make build-hashes-record`) wait
+for it too; `runs/refine-1.sha256` holds only the synthesis and scan stages,
+which CI checks for ECO 1. The next run is `make signoff SIGNOFF_ARGS=--release`
+of the four levels from a clean checkout, estimated at about 6 hours 30
+minutes, which makes the RTL with the fits on A a release.
+
+The accuracy of specification section 3.7 rests on sampling, about 15,000
+noise-free pairs in all, not on a proof; its worst case is a pair whose peak
+M takes the farther hypothesis (4.30/64 step against 4.5). Bit 18 of A never
+switches in the block, since `|S|` stays below 2^18 there (finding H5); the
+module test of the peak search drives it. The reduced outline's ECO round
+still routes afresh the nets of the two pins of
+`flow/eco_reroute_pins.reduced`, release 1.0's DRT-1231 stops, and its first
+attempt in run refine-1 stopped on DRT-1231 at a third pin; the cause was not
+found ([runs/eco1-1.rst](runs/eco1-1.rst)).
 
 The speed grade's placed SDC models the SRAM clock lead as -60 ps on the
 macro clock pins and on their gates, though the gates lead by 60 ps plus
@@ -235,18 +246,10 @@ window on the grade, whose window is 813.8 ps; in zero delay the clear acts
 at once, so the window rests on the sign-off timing of the pin's path.
 
 Finding L7, a register request executed after `reg_rst_n` falls, is closed
-on ECO 1 and the speed grade; the two outlines of release 1.0 keep it, as the
-interface description says. Release 1.0's reduced ECO round needs the two
-pins of run reduced-1 (`flow/eco_reroute_pins.reduced`) to pass DRT-1231.
-The stopped pins were far from the round's new cells, on nets that it did
-not touch, and had access points, so the cause was not found
-([runs/eco1-1.rst](runs/eco1-1.rst)). ECO 1's stage and both of the speed
-grade's ECO rounds routed clean at their first attempt without a list. The
-base outline's grid runs an M5 strap pair and the ends of the M6 straps into
-the east strip (finding L6 in [doc/design_review.rst](doc/design_review.rst)).
-In the reduced outline and in ECO 1 the furthest west port register sits
-+43.8 and +43.7 ps from the mean clock arrival, just inside their 45 ps
-limit.
+on ECO 1 and the speed grade; the two outlines keep it, as the interface
+description says. The base outline's grid runs an M5 strap pair and the ends
+of the M6 straps into the east strip (finding L6 in
+[doc/design_review.rst](doc/design_review.rst)).
 
 The register-port reset bench of ECO 1 works in zero-delay simulation, so the
 window rests on the sign-off timing of the clear path, and the bench cannot
@@ -255,6 +258,9 @@ tell an asynchronous clear from one at the next edge (section 7 of
 held fields' load enable changes without a `reg_clk` edge; its paths are
 bounded by the reset pins' one core period, and the fields reload only what
 the host must hold, but no test shows the absence of a glitch there. The
+clock, power and path figures of the integration notes are release 1.0's,
+of the RTL before the fits on A, and are to be renewed from the next
+release. The
 Liberty models leave out the block's timing derates, as `make model-compare`
 shows in its derated column, and the SRAMs' figures are estimates (section 9
 of [doc/integration.rst](doc/integration.rst)). The sign-off tool needs one
