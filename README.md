@@ -151,7 +151,7 @@ scans it at 813.8 ps, and runs the shared stages from the floorplan on in
 | `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
 | `make fast-checks` | the speed grade's own checks: scan shift, chain 15 against the base scan netlist's, four-state, register-port reset, pins against the tapeout level |
 | `make model-compare` | the SS model against flat timing on port paths |
-| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against run refine-1's list (`runs/refine-1.sha256`, `HASH_LIST`); the list of this build written to `build/hashes/levels.sha256` |
+| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-1.sha256`, which holds only run refine-1's synthesis and scan stages, so the full check fails until a run of all levels records its list); the list of this build written to `build/hashes/levels.sha256` |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
@@ -218,7 +218,9 @@ database. The own checks that need the base outline (the pin comparison of
 the two outlines, and the scan-shift and four-state runs on its final
 netlist) and the hash list of every level (`make build-hashes-record`) wait
 for it too; `runs/refine-1.sha256` holds only the synthesis and scan stages,
-which CI checks for ECO 1. The next run is `make signoff SIGNOFF_ARGS=--release`
+which CI checks for ECO 1. `runs/signoff.csv` still holds the figures that
+sign-off recorded for the RTL before the fits on A, so the next run must
+record its own with `--record` before a run without it can compare them. The next run is `make signoff SIGNOFF_ARGS=--release`
 of the four levels from a clean checkout, estimated at about 6 hours 30
 minutes, which makes the RTL with the fits on A a release.
 
