@@ -57,6 +57,13 @@ SCAN_DB      := $(BASE)/scan/tfoe_scan.odb
 SDC_PREFIX   :=
 PLACED_SDC   :=
 REROUTE_SEED := $(OUTLINE)
+# Port registers within 5% of the core period of the mean clock arrival
+# (PORT_SPREAD_LIMIT, ps), which the clock-tree stage aims at with
+# PORT_GROUP_TARGET ps; clock pins over CLOCK_SINK_SLEW ps at SS get a
+# buffer of their own in the ECO round (flow/scripts/cts.tcl, eco.tcl).
+PORT_SPREAD_LIMIT := 45.2
+PORT_GROUP_TARGET := 25.0
+CLOCK_SINK_SLEW   := 60
 ifeq ($(GRADE),fast)
 ifneq ($(OUTLINE)$(ECO),reduced)
 $(error the speed grade is built on the reduced outline, without ECO)
@@ -69,12 +76,10 @@ SDC_PREFIX   := constraints/tfoe_fast.sdc
 PLACED_SDC   := constraints/tfoe_fast_placed.sdc
 REROUTE_SEED := fast
 PORT_SPREAD_LIMIT := 40.7
-PORT_GROUP_TARGET := 25.0
-CLOCK_SINK_SLEW   := 60
-export PORT_SPREAD_LIMIT PORT_GROUP_TARGET CLOCK_SINK_SLEW
 else ifneq ($(GRADE),)
 $(error GRADE is empty or fast)
 endif
+export PORT_SPREAD_LIMIT PORT_GROUP_TARGET CLOCK_SINK_SLEW
 
 # The grade's file sets the core period ahead of each mode's SDC. The
 # placed file models the clock tree's SRAM lead while clocks are ideal.

@@ -15,8 +15,15 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 cts: $(BUILD)/cts/tfoe_cts.odb
 
+# The clock settings are make variables, so their values are kept in a
+# file that changes only when one of them does.
+$(BUILD)/inputs/clock_settings: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(PORT_SPREAD_LIMIT) $(PORT_GROUP_TARGET) $(CLOCK_SINK_SLEW)" | cmp -s - $@ || \
+	  echo "$(PORT_SPREAD_LIMIT) $(PORT_GROUP_TARGET) $(CLOCK_SINK_SLEW)" > $@
+
 $(eval $(call inputs,cts,flow/scripts/cts.tcl $(STAGE_TCL) $(FUNC_SDC)))
-$(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb $(BUILD)/inputs/cts.sha256
+$(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb $(BUILD)/inputs/cts.sha256 $(BUILD)/inputs/clock_settings
 	mkdir -p $(BUILD)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 
@@ -41,7 +48,7 @@ ifeq ($(ECO),)
 eco: $(BUILD)/eco/tfoe_eco.odb
 
 $(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(REROUTE_SEED)) $(STAGE_TCL) $(FUNC_SDC)))
-$(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256
+$(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256 $(BUILD)/inputs/clock_settings
 	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(call OPENROAD_ROUTE,eco)
 endif
 

@@ -95,13 +95,16 @@ proc port_registers {inputs outputs} {
   return [lsort -unique $names]
 }
 
+# The scan side holds the first and last register of every core_clk
+# chain, which take scan_in and drive scan_out.
 set sides {
   west  {est_valid est_data[*] est_side[*]} {est_ready}
   north {rpt_ready}                         {rpt_valid rpt_data[*]}
+  scan  {scan_in[*]}                        {scan_out[*]}
 }
 
 # 5% of the core period, given by the speed grade where it differs
-set limit 45.0
+set limit 45.2
 if {[info exists ::env(PORT_SPREAD_LIMIT)]} { set limit $::env(PORT_SPREAD_LIMIT) }
 set core_arrivals [dict get $arrivals core_clk]
 set mean [dict get $means core_clk]

@@ -284,8 +284,11 @@ puts [format "Earliest west port register %.1f ps ahead of the mean" [west_lead]
 # Port register group
 # --------------------------------------------------------------
 
-# The speed grade holds its west and north port registers within 5% of
-# its period of the mean arrival, which the tree alone misses. Each
+# Every level holds its port registers within 5% of its period of the
+# mean arrival, which the tree alone misses. The port registers are the
+# core_clk registers behind the west and north inputs and ahead of
+# their outputs, and the first and last register of every scan chain,
+# which take scan_in and drive scan_out. Each
 # port register that is off the mean by more than PORT_GROUP_TARGET is
 # moved with its whole branch: a register on the ungated tree by
 # itself, one behind a clock gate by the gate. The branch is hung on
@@ -296,14 +299,21 @@ if {[info exists ::env(PORT_GROUP_TARGET)]} {
 
   # Registers by their database name, which keeps the escapes that the
   # timer's names drop
-  set port_inputs  [get_ports {est_valid est_data[*] est_side[*] rpt_ready}]
-  set port_outputs [get_ports {est_ready rpt_valid rpt_data[*]}]
+  set port_inputs  [get_ports {est_valid est_data[*] est_side[*] rpt_ready scan_in[*]}]
+  set port_outputs [get_ports {est_ready rpt_valid rpt_data[*] scan_out[*]}]
   set port_cells   [get_fanout -from $port_inputs -endpoints_only -only_cells -flat]
   foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
     if {![get_property $pin is_port]} { lappend port_cells [get_cells -of_objects $pin] }
   }
+  # Only core_clk registers: the reg_clk chain's ends and the clock
+  # gates are left where the tree put them.
+  set core_cells [dict create]
+  foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
+    dict set core_cells [get_full_name $cell] 1
+  }
   set port_registers [dict create]
   foreach cell $port_cells {
+    if {![dict exists $core_cells [get_full_name $cell]]} continue
     set inst [sta::sta_to_db_inst $cell]
     if {[string match ICG* [[$inst getMaster] getName]]} continue
     dict set port_registers [$inst getName] $inst

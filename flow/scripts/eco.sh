@@ -16,10 +16,10 @@ eco_dir="${BUILD:?BUILD is not set}/eco"
 rm -rf "$eco_dir"
 mkdir -p "$eco_dir"
 
-# Pins that an earlier run of this outline's round stopped on are named
-# in flow/eco_reroute_pins.OUTLINE (lines with # are comments), so that
-# the first attempt routes their nets afresh and needs no stop to find
-# them. The stages before the ECO are deterministic at a fixed thread
+# Pins that an earlier run of this outline's round stopped on can be
+# named in flow/eco_reroute_pins.OUTLINE (lines with # are comments), so
+# that the first attempt routes their nets afresh and needs no stop to
+# find them. No level has such a file at present. The stages before the ECO are deterministic at a fixed thread
 # count, so a rebuild meets the same pins.
 seed="flow/eco_reroute_pins.${REROUTE_SEED:-${OUTLINE:-base}}"
 if [[ -f "$seed" ]]; then

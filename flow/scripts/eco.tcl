@@ -109,16 +109,21 @@ set summary [list [describe "Routed database, route SPEF" $found]]
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
 
 # Registers hung straight on a clock net that also drives clock
-# buffers, as the speed grade's port group can leave them, see the long
-# wire of an upper tree level. Where their clock slew at SS is over
-# CLOCK_SINK_SLEW ps they get a buffer of their own beside them.
-# Sign-off holds clock pins to 60 ps at TT, where slews are about 8%
-# below SS.
+# buffers, as the port group can leave them, see the long wire of an
+# upper tree level, and a register that placement left far from its
+# leaf buffer sees the leaf's long wire (run refine-1: 110.7 ps at TT,
+# 68 um from its BUFx12). Where a register's clock slew at SS is over
+# CLOCK_SINK_SLEW ps, the slow registers of that net get a buffer of
+# their own beside them. On a leaf net they must be fewer than half of
+# its registers, since a leaf whose registers are all slow is one
+# buffer short, which a buffer in series does not mend. Sign-off holds
+# clock pins to 60 ps at TT, where slews are about 8% below SS.
 set splits [dict create]
 if {[info exists ::env(CLOCK_SINK_SLEW)]} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set buffers 0
+    set registers 0
     set slow {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -128,10 +133,16 @@ if {[info exists ::env(CLOCK_SINK_SLEW)]} {
         continue
       }
       if {![regexp {^(DFF|SDF)} [$master getName]]} continue
+      incr registers
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {[get_property $pin slew_max_rise] > $::env(CLOCK_SINK_SLEW)} { lappend slow $iterm }
     }
-    if {$buffers > 0 && [llength $slow] > 0} { dict set splits [$net getName] $slow }
+    if {[llength $slow] == 0} continue
+    if {$buffers > 0 || 2 * [llength $slow] < $registers} {
+      dict set splits [$net getName] $slow
+    } else {
+      puts "Clock net [$net getName]: [llength $slow] of $registers registers over $::env(CLOCK_SINK_SLEW) ps, not split"
+    }
   }
 }
 

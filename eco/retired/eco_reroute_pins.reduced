@@ -1,5 +1,11 @@
 # eco_reroute_pins.reduced : pins whose nets the reduced outline's ECO
-# round routes afresh from its first attempt (read by flow/scripts/eco.sh)
+# round routes afresh from its first attempt
+#
+# Retired: the flow no longer reads this file. It served the netlist of
+# releases 1.0 and 1.1, where flow/scripts/eco.sh read it as
+# flow/eco_reroute_pins.reduced; it runs at commit 4eedf73 (release
+# 1.1), by make signoff there. The netlist of the fits on A is laid out
+# without it, and a DRT-1231 stop adds its pin by itself (eco.sh).
 #
 # Run reduced-1 (runs/reduced-1.rst) stopped on DRT-1231 (a pin without
 # an access point) at these two pins, in this order, and routed clean at
