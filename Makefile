@@ -59,11 +59,19 @@ PLACED_SDC   :=
 REROUTE_SEED := $(OUTLINE)
 # Port registers within 5% of the core period of the mean clock arrival
 # (PORT_SPREAD_LIMIT, ps), which the clock-tree stage aims at with
-# PORT_GROUP_TARGET ps; clock pins over CLOCK_SINK_SLEW ps at SS get a
-# buffer of their own in the ECO round (flow/scripts/cts.tcl, eco.tcl).
+# PORT_GROUP_TARGET ps (flow/scripts/cts.tcl), or on the base outline
+# with PORT_SUBTREE_TARGET ps (flow/scripts/port_subtrees.tcl); clock
+# pins over CLOCK_SINK_SLEW ps at SS get a buffer of their own in the
+# ECO round (flow/scripts/eco.tcl).
 PORT_SPREAD_LIMIT := 45.2
-PORT_GROUP_TARGET := 25.0
 CLOCK_SINK_SLEW   := 60
+ifeq ($(OUTLINE)$(ECO)$(GRADE),base)
+PORT_GROUP_TARGET   :=
+PORT_SUBTREE_TARGET := 25.0
+else
+PORT_GROUP_TARGET   := 25.0
+PORT_SUBTREE_TARGET :=
+endif
 ifeq ($(GRADE),fast)
 ifneq ($(OUTLINE)$(ECO),reduced)
 $(error the speed grade is built on the reduced outline, without ECO)
@@ -79,7 +87,13 @@ PORT_SPREAD_LIMIT := 40.7
 else ifneq ($(GRADE),)
 $(error GRADE is empty or fast)
 endif
-export PORT_SPREAD_LIMIT PORT_GROUP_TARGET CLOCK_SINK_SLEW
+export PORT_SPREAD_LIMIT CLOCK_SINK_SLEW
+ifneq ($(PORT_GROUP_TARGET),)
+export PORT_GROUP_TARGET
+endif
+ifneq ($(PORT_SUBTREE_TARGET),)
+export PORT_SUBTREE_TARGET
+endif
 
 # The grade's file sets the core period ahead of each mode's SDC. The
 # placed file models the clock tree's SRAM lead while clocks are ideal.

@@ -17,15 +17,23 @@ cts: $(BUILD)/cts/tfoe_cts.odb
 
 # The clock settings are make variables, so their values are kept in a
 # file that changes only when one of them does.
+CLOCK_SETTINGS := $(strip $(PORT_SPREAD_LIMIT) $(PORT_GROUP_TARGET) $(CLOCK_SINK_SLEW) $(PORT_SUBTREE_TARGET))
 $(BUILD)/inputs/clock_settings: FORCE
 	@mkdir -p $(dir $@)
-	@echo "$(PORT_SPREAD_LIMIT) $(PORT_GROUP_TARGET) $(CLOCK_SINK_SLEW)" | cmp -s - $@ || \
-	  echo "$(PORT_SPREAD_LIMIT) $(PORT_GROUP_TARGET) $(CLOCK_SINK_SLEW)" > $@
+	@echo "$(CLOCK_SETTINGS)" | cmp -s - $@ || echo "$(CLOCK_SETTINGS)" > $@
 
-$(eval $(call inputs,cts,flow/scripts/cts.tcl $(STAGE_TCL) $(FUNC_SDC)))
+# The base outline moves its port registers' subtrees after the tree
+# (flow/scripts/port_subtrees.tcl); the other levels move single
+# registers and gates inside cts.tcl.
+CTS_TCL := flow/scripts/cts.tcl $(if $(PORT_SUBTREE_TARGET),flow/scripts/port_subtrees.tcl)
+
+$(eval $(call inputs,cts,$(CTS_TCL) $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/cts/tfoe_cts.odb: $(BUILD)/place/tfoe_place.odb $(BUILD)/inputs/cts.sha256 $(BUILD)/inputs/clock_settings
 	mkdir -p $(BUILD)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+ifneq ($(PORT_SUBTREE_TARGET),)
+	$(OPENROAD) flow/scripts/port_subtrees.tcl 2>&1 | tee $(BUILD)/cts/port_subtrees.log
+endif
 
 # --------------------------------------------------------------
 # Routing
