@@ -90,9 +90,13 @@ endif
 export PORT_SPREAD_LIMIT CLOCK_SINK_SLEW
 ifneq ($(PORT_GROUP_TARGET),)
 export PORT_GROUP_TARGET
+else
+unexport PORT_GROUP_TARGET
 endif
 ifneq ($(PORT_SUBTREE_TARGET),)
 export PORT_SUBTREE_TARGET
+else
+unexport PORT_SUBTREE_TARGET
 endif
 
 # The grade's file sets the core period ahead of each mode's SDC. The

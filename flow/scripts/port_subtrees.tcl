@@ -15,14 +15,18 @@
 #
 #   - the unit of a port register is the highest clock-tree buffer
 #     whose registers are at least half port registers, else the
-#     register itself; a register behind a clock gate moves at least
-#     with its gate;
+#     register itself, or its clock gate if that gate's registers are
+#     at least half port registers; a unit inside another joins it;
 #   - each unit whose port registers lie more than PORT_SUBTREE_TARGET
 #     ps off the mean is hung on the tree driver that centres them,
 #     scored by arrival error, 0.1 ps for each um of new wire and
 #     5 ps for each unit already hung on that driver in the pass; the
 #     choice is measured and made twice more, and each unit ends on
-#     the driver that came closest;
+#     the driver that came closest, or all go back if the spread
+#     came out wider than before;
+#   - a port register still more than PORT_SUBTREE_TARGET ps early,
+#     such as a scan chain end inside a correlator lane's gated
+#     subtree, gets up to four BUFx4 in front of its clock pin;
 #   - timing is repaired again, as at the end of cts.tcl.
 #
 # The port registers are the core_clk registers behind the west and
@@ -76,8 +80,11 @@ proc clock_driver {inst} {
   return [$driver getInst]
 }
 
-# Ungated tree buffers, reached from the clock port through buffers
+# Ungated tree buffers, reached from the clock port through buffers.
+# The SRAM pair buffers and the ingest gate's delay stages that cts.tcl
+# placed carry timed leads, so nothing else hangs on them.
 set tree [dict create]
+set fixed_drivers [dict create]
 set pending [list [$block findNet core_clk]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
@@ -87,6 +94,9 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     if {![is_buffer $inst]} continue
     dict set tree [$inst getName] $inst
+    if {[string match *_pair*_clock_buffer [$inst getName]] || [string match ingest_clock_delay_* [$inst getName]]} {
+      dict set fixed_drivers [$inst getName] 1
+    }
     lappend pending [[$inst findITerm Y] getNet]
   }
 }
@@ -146,26 +156,31 @@ proc port_dominated {inst} {
   return [expr {2 * $ports >= [llength $registers]}]
 }
 
-# A gated register climbs to its gate through the gate's buffers; then
-# the unit climbs through tree buffers while they are port dominated.
+# The unit climbs through tree buffers while they are port dominated.
+# A gated register stays by itself unless its gate is port dominated,
+# since it cannot leave the gate's subtree.
+proc gate_above {inst} {
+  while 1 {
+    set driver [clock_driver $inst]
+    if {$driver eq "" || [dict exists $::tree [$driver getName]]} { return "" }
+    if {[is_gate $driver]} { return $driver }
+    if {![is_buffer $driver]} { return "" }
+    set inst $driver
+  }
+}
+
 proc unit_of {register} {
   set unit $register
+  set gate [gate_above $register]
+  if {$gate ne ""} {
+    if {![port_dominated $gate]} { return $register }
+    set unit $gate
+  }
   while 1 {
     set driver [clock_driver $unit]
     if {$driver eq ""} { return "" }
-    set name [$driver getName]
-    if {[dict exists $::tree $name]} {
-      if {[port_dominated $driver]} {
-        set unit $driver
-        continue
-      }
-      return $unit
-    }
-    if {[is_gate $driver] || [is_buffer $driver]} {
-      set unit $driver
-      continue
-    }
-    return ""
+    if {![dict exists $::tree [$driver getName]] || ![port_dominated $driver]} { return $unit }
+    set unit $driver
   }
 }
 
@@ -177,6 +192,20 @@ dict for {name register} $port_registers {
     exit 1
   }
   dict lappend units [$unit getName] $name
+}
+
+# A unit that lies below another joins it.
+dict for {outer names} $units {
+  if {![dict exists $units $outer]} continue
+  set inst [$block findInst $outer]
+  if {[is_register $inst]} continue
+  collect_below $inst
+  set inner [concat [dict get $below_buffers $outer] [dict get $below_registers $outer]]
+  foreach other [dict keys $units] {
+    if {$other eq $outer || $other ni $inner} continue
+    dict set units $outer [concat [dict get $units $outer] [dict get $units $other]]
+    dict unset units $other
+  }
 }
 
 proc arrival {inst pin} {
@@ -199,6 +228,16 @@ proc spread {values} {
   return [expr {max(abs([tcl::mathfunc::min {*}$values]), abs([tcl::mathfunc::max {*}$values]))}]
 }
 
+# True if the unit lies on the path from the driver up to the root
+proc hangs_below {driver unit} {
+  set inst $driver
+  while {$inst ne ""} {
+    if {[$inst getName] eq [$unit getName]} { return 1 }
+    set inst [clock_driver $inst]
+  }
+  return 0
+}
+
 proc distance {inst_a inst_b} {
   set a [$inst_a getBBox]
   set b [$inst_b getBBox]
@@ -212,8 +251,11 @@ puts [format "Port registers: %d in %d units, %+.1f to %+.1f ps of the mean befo
         [dict size $port_registers] [dict size $units] \
         [tcl::mathfunc::min {*}$all_offsets] [tcl::mathfunc::max {*}$all_offsets]]
 
+# A register behind a gate keeps its gate and can only be delayed.
 set moved {}
 dict for {unit names} $units {
+  set inst [$block findInst $unit]
+  if {[is_register $inst] && [gate_above $inst] ne ""} continue
   if {[spread [offsets $names $mean]] > $target_ps} { lappend moved $unit }
 }
 set moved_buffers 0
@@ -223,6 +265,10 @@ puts [format "Units beyond %.1f ps: %d, of which %d tree buffers" $target_ps [ll
 # --------------------------------------------------------------
 # Moves
 # --------------------------------------------------------------
+
+set before_spread [spread $all_offsets]
+set original_tap [dict create]
+foreach unit_name $moved { dict set original_tap $unit_name [clock_driver [$block findInst $unit_name]] }
 
 set best_error [dict create]
 set best_tap   [dict create]
@@ -242,19 +288,13 @@ foreach pass {1 2 3} {
     }
     if {$pass == 3} continue
 
-    # A buffer never hangs below itself.
-    set excluded [dict create $unit_name 1]
-    if {[is_buffer $unit]} {
-      collect_below $unit
-      foreach name [dict get $below_buffers $unit_name] { dict set excluded $name 1 }
-    }
     set input_arrival [arrival $unit [[$input getMTerm] getName]]
     set hang [expr {$input_arrival - [arrival $tap Y]}]
     set wanted [expr {$input_arrival - $centre - $hang}]
     set best ""
     set best_score 1e9
     dict for {name driver} $tree {
-      if {[dict exists $excluded $name]} continue
+      if {[dict exists $fixed_drivers $name] || [hangs_below $driver $unit]} continue
       set load [expr {[dict exists $picks $name] ? [dict get $picks $name] : 0}]
       set score [expr {abs([arrival $driver Y] - $wanted) + 0.1 * [distance $driver $unit] / double($dbu) + 5.0 * $load}]
       if {$score < $best_score} {
@@ -269,17 +309,69 @@ foreach pass {1 2 3} {
   estimate_parasitics -placement
 }
 
-foreach unit_name $moved {
-  set input [clock_input [$block findInst $unit_name]]
-  $input disconnect
-  $input connect [[[dict get $best_tap $unit_name] findITerm Y] getNet]
+# The best taps of different passes can close a loop, so each is
+# checked against the units already placed.
+proc hang_units {taps} {
+  foreach unit_name [dict keys $taps] {
+    set input [clock_input [$::block findInst $unit_name]]
+    $input disconnect
+  }
+  foreach unit_name [dict keys $taps] {
+    set unit [$::block findInst $unit_name]
+    set tap  [dict get $taps $unit_name]
+    if {[hangs_below $tap $unit]} {
+      set tap [dict get $::original_tap $unit_name]
+      if {[hangs_below $tap $unit]} {
+        puts "ERROR: no tap for $unit_name that keeps the tree free of loops"
+        exit 1
+      }
+    }
+    [clock_input $unit] connect [[$tap findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+
+hang_units $best_tap
+set mean [core_mean]
+set all_offsets [offsets [dict keys $port_registers] $mean]
+if {[spread $all_offsets] > $before_spread} {
+  puts [format "Moves widened the spread to %.1f ps: every unit goes back" [spread $all_offsets]]
+  hang_units $original_tap
+  set mean [core_mean]
+  set all_offsets [offsets [dict keys $port_registers] $mean]
+}
+puts [format "Port registers %+.1f to %+.1f ps of the mean after moving %d units" \
+        [tcl::mathfunc::min {*}$all_offsets] [tcl::mathfunc::max {*}$all_offsets] [llength $moved]]
+
+# --------------------------------------------------------------
+# Delay on early registers
+# --------------------------------------------------------------
+
+set delay_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set delays 0
+set index 0
+foreach name [dict keys $port_registers] {
+  set register [dict get $port_registers $name]
+  for {set stage 0} {$stage < 4} {incr stage} {
+    set mean [core_mean]
+    if {[arrival $register CLK] - $mean >= -$target_ps} break
+    set box [$register getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set net [[$register findITerm CLK] getNet]
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
+      -load_pins [get_pins "[$register getName]/CLK"] -location $location \
+      -buffer_name port_clock_delay_$index -net_name port_clock_delay_net_$index
+    [[$register findITerm CLK] getNet] setSigType CLOCK
+    incr index
+    incr delays
+    estimate_parasitics -placement
+  }
+}
 
 set mean [core_mean]
 set all_offsets [offsets [dict keys $port_registers] $mean]
-set result [format "Port registers %+.1f to %+.1f ps of the mean after moving %d units" \
-              [tcl::mathfunc::min {*}$all_offsets] [tcl::mathfunc::max {*}$all_offsets] [llength $moved]]
+set result [format "Port registers %+.1f to %+.1f ps of the mean after moving %d units and %d delay buffers" \
+              [tcl::mathfunc::min {*}$all_offsets] [tcl::mathfunc::max {*}$all_offsets] [llength $moved] $delays]
 puts $result
 
 # --------------------------------------------------------------
