@@ -16,7 +16,8 @@
 #   - the unit of a port register is the highest clock-tree buffer
 #     whose registers are at least half port registers, else the
 #     register itself, or its clock gate if that gate's registers are
-#     at least half port registers; a unit inside another joins it;
+#     at least half port registers; a unit inside another moves on
+#     its own, since the passes measure again after each move;
 #   - each unit whose port registers lie more than PORT_SUBTREE_TARGET
 #     ps off the mean is hung on the tree driver that centres them,
 #     scored by arrival error, 0.1 ps for each um of new wire and
@@ -192,20 +193,6 @@ dict for {name register} $port_registers {
     exit 1
   }
   dict lappend units [$unit getName] $name
-}
-
-# A unit that lies below another joins it.
-dict for {outer names} $units {
-  if {![dict exists $units $outer]} continue
-  set inst [$block findInst $outer]
-  if {[is_register $inst]} continue
-  collect_below $inst
-  set inner [concat [dict get $below_buffers $outer] [dict get $below_registers $outer]]
-  foreach other [dict keys $units] {
-    if {$other eq $outer || $other ni $inner} continue
-    dict set units $outer [concat [dict get $units $outer] [dict get $units $other]]
-    dict unset units $other
-  }
 }
 
 proc arrival {inst pin} {
