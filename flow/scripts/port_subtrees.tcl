@@ -82,8 +82,10 @@ proc clock_driver {inst} {
 }
 
 # Ungated tree buffers, reached from the clock port through buffers.
-# The SRAM pair buffers and the ingest gate's delay stages that cts.tcl
-# placed carry timed leads, so nothing else hangs on them.
+# The ingest gate's delay stages that cts.tcl placed set the west port
+# registers' arrival, so nothing else hangs on them. The SRAM pair
+# buffers can take a unit, whose small load the hold repair after the
+# moves covers.
 set tree [dict create]
 set fixed_drivers [dict create]
 set pending [list [$block findNet core_clk]]
@@ -95,7 +97,7 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     if {![is_buffer $inst]} continue
     dict set tree [$inst getName] $inst
-    if {[string match *_pair*_clock_buffer [$inst getName]] || [string match ingest_clock_delay_* [$inst getName]]} {
+    if {[string match ingest_clock_delay_* [$inst getName]]} {
       dict set fixed_drivers [$inst getName] 1
     }
     lappend pending [[$inst findITerm Y] getNet]
