@@ -58,6 +58,28 @@ eco: $(BUILD)/eco/tfoe_eco.odb
 $(eval $(call inputs,eco,flow/scripts/eco.tcl flow/scripts/eco.sh $(wildcard flow/eco_reroute_pins.$(REROUTE_SEED)) $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha256 $(BUILD)/inputs/clock_settings
 	$(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- flow/scripts/eco.sh $(call OPENROAD_ROUTE,eco)
+
+# A round's new clock buffers are timed on estimates until they are
+# routed, so its hold repair can fall short (run refine-2: the grade's
+# split clock branches left -6.8 ps at FF once extracted). A second
+# round therefore runs on the first one's routed database and SPEF, in
+# a folder of its own. With nothing missed it changes nothing, and
+# otherwise its database replaces the first.
+ECO_AGAIN := $(BUILD)/eco_again
+$(BUILD)/eco/again.done: $(BUILD)/eco/tfoe_eco.odb
+	rm -rf $(ECO_AGAIN)
+	mkdir -p $(ECO_AGAIN)/route
+	cp $(BUILD)/eco/tfoe_eco.odb $(ECO_AGAIN)/route/tfoe_route.odb
+	cp $(BUILD)/eco/tfoe_eco.spef $(ECO_AGAIN)/route/tfoe_route.spef
+	BUILD=$(ECO_AGAIN) $(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-again-$(NAME) -- \
+	  flow/scripts/eco.sh $(call OPENROAD_ROUTE,eco)
+	if ! grep -q "No miss within the margins" $(ECO_AGAIN)/eco/eco.rpt; then \
+	  cp $(ECO_AGAIN)/eco/tfoe_eco.odb $(BUILD)/eco/tfoe_eco.odb; \
+	  cp $(ECO_AGAIN)/eco/tfoe_eco.spef $(BUILD)/eco/tfoe_eco.spef; \
+	fi
+	touch $@
+
+ECO_DONE := | $(BUILD)/eco/again.done
 endif
 
 # --------------------------------------------------------------
@@ -67,7 +89,7 @@ endif
 finish: $(BUILD)/final/final.gds
 
 $(eval $(call inputs,finish,flow/scripts/finish.tcl flow/scripts/check_supplies.tcl))
-$(BUILD)/final/final.odb: $(BUILD)/eco/tfoe_eco.odb $(BUILD)/inputs/finish.sha256
+$(BUILD)/final/final.odb: $(BUILD)/eco/tfoe_eco.odb $(BUILD)/inputs/finish.sha256 $(ECO_DONE)
 	mkdir -p $(BUILD)/final
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 

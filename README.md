@@ -121,8 +121,9 @@ against run refine-1's hashes with its fault cases, the speed grade's chain
 15 against the base scan netlist's with its fault case, and the scan-shift, four-state and
 register-port reset simulations with their fault cases, the last on the RTL
 sources, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
-which took 21 minutes from a clean clone of commit e41de89 without HOME, on
-the machine below while run refine-1 routed beside it.
+which took 15 minutes 47 seconds from a clean clone of commit 6164e14 without
+HOME, at low priority on the machine below while run refine-2 built its
+clock trees and routed beside it.
 
 ## Flow
 
@@ -154,6 +155,22 @@ scans it at 813.8 ps, and runs the shared stages from the floorplan on in
 | `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-1.sha256`, which holds only run refine-1's synthesis and scan stages, so the full check fails until a run of all levels records its list); the list of this build written to `build/hashes/levels.sha256` |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
+
+The clock-tree stage holds the port registers (those behind the west and
+north ports and the first and last register of every scan chain) near the
+mean clock arrival. The reduced outline, ECO 1 and the speed grade move
+single registers and clock gates inside `flow/scripts/cts.tcl`
+(`PORT_GROUP_TARGET`); the base outline, whose tree leaves whole subtrees
+of port registers late, moves subtrees and delays early registers in
+`flow/scripts/port_subtrees.tcl` (`PORT_SUBTREE_TARGET`). The ECO round
+gives a register whose clock slew at SS is over `CLOCK_SINK_SLEW` a buffer
+of its own on every level.
+
+`eco/retired/eco_reroute_pins.reduced` holds the two DRT-1231 pins of run
+reduced-1, which the reduced outline's ECO round routed afresh from its
+first attempt up to release 1.1. The present netlist does not need them, so
+the flow no longer reads the file. It runs at commit 4eedf73, where it lies
+in `flow/` and `make signoff` reads it.
 
 `build/` should be a link to a folder outside the checkout, for example
 under `/var/cache`, so that every run starts from committed files. A stage is
