@@ -61,21 +61,32 @@ $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/route/tfoe_route.odb $(BUILD)/inputs/eco.sha
 
 # A round's new clock buffers are timed on estimates until they are
 # routed, so its hold repair can fall short (run refine-2: the grade's
-# split clock branches left -6.8 ps at FF once extracted). A second
-# round therefore runs on the first one's routed database and SPEF, in
-# a folder of its own. With nothing missed it changes nothing, and
-# otherwise its database replaces the first.
-ECO_AGAIN := $(BUILD)/eco_again
+# split clock branches left -6.8 ps of hold at FF once extracted). Where
+# the extracted figures at the end of a round show a violation or a
+# negative slack, the round runs again on its own routed database and
+# SPEF, in a folder of its own, and its database replaces the first.
+ECO_AGAIN  := $(BUILD)/eco_again
+# The test exits 0 on no miss and 3 on a miss; any other status, as on a
+# report that is missing or cannot be read, stops the stage.
+ECO_MISSED := python3 -c 'import re, sys; \
+  text = open(sys.argv[1]).read() if len(sys.argv) > 1 else ""; \
+  parts = text.split("After the round"); \
+  values = [float(value) for value in re.findall(r"-?[0-9]+(?:[.][0-9]+)?", parts[-1])]; \
+  sys.exit(0 if "No miss within the margins" in text else \
+           2 if len(parts) != 2 or len(values) != 4 else \
+           3 if values[0] > 0 or values[1] > 0 or min(values[2:]) < 0 else 0)'
 $(BUILD)/eco/again.done: $(BUILD)/eco/tfoe_eco.odb
 	rm -rf $(ECO_AGAIN)
-	mkdir -p $(ECO_AGAIN)/route
-	cp $(BUILD)/eco/tfoe_eco.odb $(ECO_AGAIN)/route/tfoe_route.odb
-	cp $(BUILD)/eco/tfoe_eco.spef $(ECO_AGAIN)/route/tfoe_route.spef
-	BUILD=$(ECO_AGAIN) $(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-again-$(NAME) -- \
-	  flow/scripts/eco.sh $(call OPENROAD_ROUTE,eco)
-	if ! grep -q "No miss within the margins" $(ECO_AGAIN)/eco/eco.rpt; then \
-	  cp $(ECO_AGAIN)/eco/tfoe_eco.odb $(BUILD)/eco/tfoe_eco.odb; \
-	  cp $(ECO_AGAIN)/eco/tfoe_eco.spef $(BUILD)/eco/tfoe_eco.spef; \
+	status=0; $(ECO_MISSED) $(BUILD)/eco/eco.rpt || status=$$?; \
+	if [[ $$status -ne 0 && $$status -ne 3 ]]; then echo "ERROR: cannot read $(BUILD)/eco/eco.rpt"; exit 1; fi; \
+	if [[ $$status -eq 3 ]]; then \
+	  mkdir -p $(ECO_AGAIN)/route && \
+	  cp $(BUILD)/eco/tfoe_eco.odb $(ECO_AGAIN)/route/tfoe_route.odb && \
+	  cp $(BUILD)/eco/tfoe_eco.spef $(ECO_AGAIN)/route/tfoe_route.spef && \
+	  BUILD=$(ECO_AGAIN) $(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-again-$(NAME) -- \
+	    flow/scripts/eco.sh $(call OPENROAD_ROUTE,eco) && \
+	  cp $(ECO_AGAIN)/eco/tfoe_eco.odb $(BUILD)/eco/tfoe_eco.odb && \
+	  cp $(ECO_AGAIN)/eco/tfoe_eco.spef $(BUILD)/eco/tfoe_eco.spef || exit 1; \
 	fi
 	touch $@
 
