@@ -81,6 +81,21 @@ refine-1     speed grade         detailed route   -2.6       -2.9      +3.8     
 refine-1     speed grade         ECO              +10.8      0         +7.5       0         0      -
 signoff-13   speed grade         sign-off fail    +10.8      0         +7.5       0         0      11,083
 signoff-14   ECO 1               sign-off fail    +36.9      0         +9.7       -         0      10,970
+refine-2     base outline        clock tree       +7.7       0         +10.0      -         -      -
+refine-2     base outline        detailed route   +37.0      0         +1.4       0         0      -
+refine-2     base outline        ECO              +36.5      0         +9.9       0         0      -
+refine-2     reduced outline     clock tree       +29.4      0         +8.6       -         -      -
+refine-2     reduced outline     detailed route   +40.8      0         -11.5      0         0      -
+refine-2     reduced outline     ECO              +40.8      0         +10.0      0         0      -
+refine-2     ECO 1               ECO              +40.8      0         +10.0      -         0      -
+refine-2     speed grade         clock tree       +0.3       0         +8.5       -         -      -
+refine-2     speed grade         detailed route   +12.4      0         +7.3       0         0      -
+refine-2     speed grade         ECO              +12.1      0         -6.8       0         0      -
+refine-2     speed grade         ECO, again       +12.1      0         +10.0      0         0      -
+signoff-15   base outline        sign-off         +35.8      0         +9.3       0         0      10,998
+signoff-16   reduced outline     sign-off         +40.8      0         +10.0      0         0      10,967
+signoff-17   ECO 1               sign-off fail    +40.8      0         +10.0      -         0      10,967
+signoff-18   speed grade         sign-off         +12.2      0         +9.5       0         0      11,063
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -94,8 +109,12 @@ signoff-6.rst, release-1.0.rst, eco1-1.rst (with signoff-7) and eco1-2.rst
 fast-1.rst, its build from the patched RTL to sign-off (with signoff-10 to
 signoff-12). refine-1.rst lays every level out afresh from the RTL with
 the fits on A, from a clean clone of commit 5f0c378, and its sign-off runs
-are rows of their own. ``tfoe_reduced.png``, ``tfoe_reduced_eco1.png`` and
-``tfoe_fast.png`` are its routed layouts. From fast-trial on, hold at
+are rows of their own. refine-2.rst lays every level out again from the
+same netlists, with the port registers held to the mean clock arrival on
+every level and a second ECO round where the first one misses; its
+sign-off runs are signoff-15 to signoff-18, and ``tfoe.png``,
+``tfoe_reduced.png``, ``tfoe_reduced_eco1.png`` and ``tfoe_fast.png`` are
+its routed layouts. From fast-trial on, hold at
 placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
 route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.
@@ -132,9 +151,9 @@ Command                            Result
 =================================  ==================================================
 
 The placed layout of place-4 is in ``place.png`` and the routed layout of
-clean-1 in ``route.png``. The routed layouts of the reduced outline, ECO 1
-and the speed grade from run refine-1 are in ``tfoe_reduced.png``,
-``tfoe_reduced_eco1.png`` and ``tfoe_fast.png``.
+clean-1 in ``route.png``. The routed layouts of every level from run
+refine-2 are in ``tfoe.png``, ``tfoe_reduced.png``, ``tfoe_reduced_eco1.png``
+and ``tfoe_fast.png``.
 
 Run signoff-4 judged clean-1's build with ``--record``, which renewed
 ``signoff.csv``, and passed every check:

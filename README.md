@@ -9,7 +9,7 @@ one 32-bit word per pair. It is one flat ASAP7 block with 16 SRAM macros,
 clocked at 1105.92 MHz, with a 245.76 MHz register port and full scan. A
 speed grade of the tapeout block, `tfoe_fast`, runs its core at 1228.8 MHz.
 
-![Routed layout of the reduced outline, run refine-1](runs/tfoe_reduced.png)
+![Routed layout of the reduced outline, run refine-2](runs/tfoe_reduced.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the test plan is in
@@ -33,48 +33,48 @@ section 11).
 
 The RTL sources fit the peak interpolation on the fit amplitude A
 (doc/spec.rst, section 3.7), which changes every netlist of releases 1.0 and
-1.1 and of run fast-1. Run refine-1 ([runs/refine-1.rst](runs/refine-1.rst))
-lays the levels out afresh from a clean clone of commit 5f0c378. The table
-gives each target against that run. The run took ECO 1 and the speed grade
-through sign-off, where both failed the `clocks` check on port skew, and ECO
-1 also on the slew of one clock pin; every other check of both passed. It
-routed the reduced outline through its ECO round and views, and placed the
-base outline and built its clock tree. The base outline's route, ECO round,
-views and sign-off, and the reduced outline's sign-off, whose `frozen` table
-starts from the base outline's final database, are still to run. Figures
-marked "flow" are the flow's own reports; the others are the sign-off
-command's or the project's own checks in the same run.
+1.1 and of run fast-1. Run refine-2 ([runs/refine-2.rst](runs/refine-2.rst))
+lays out every level from that RTL with the port registers held to the
+mean clock arrival on every level. It ran in a clean clone of commit 6164e14,
+with the base outline's clock-tree step and the second ECO round pulled in
+up to commit 390ea58, and took synthesis to placement from run refine-1's
+build of the same sources. The base outline, the reduced outline and the
+speed grade are signed off. ECO 1 passes every check but one of its ECO
+targets, 62 nets rerouted against at most 60. The table gives each target
+against that run. The figures are the sign-off command's, or the project's
+own checks in the same run.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not yet run | not yet run | SIGNOFF FAIL (signoff-14): 28 checks passed, `clocks` failed on port skew and on one clock pin's slew (below) | SIGNOFF FAIL (signoff-13): 28 checks passed, `clocks` failed on port skew (below) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-16, 30 checks) | SIGNOFF FAIL (signoff-17): 29 checks passed, `goals` failed on nets rerouted, 62 against 60 | SIGNOFF PASS (signoff-18, 30 checks) |
 | Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2, outline kept (`frozen`) | 41,278 um^2, outline kept (`frozen`) |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | flow, clock tree: +7.7 ps | flow, after the ECO round: +36.5 ps | +36.9 ps (TT +154.3, FF +204.5) | at 1228.8 MHz: +10.8 ps (TT +102.9, FF +148.5) |
-| Hold at SS, TT and FF, both modes | not negative | flow, clock tree: +7.3 ps (worst of SS and FF) | flow, after the ECO round: +9.7 ps (worst of SS and FF) | +24.5, +13.9, +9.7 ps | +24.6, +16.1, +7.5 ps |
-| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,362 (bench `workload`) | same RTL | 45,362 | 45,362 |
-| Report latency less 2,304 per pass | at most 6,500 | 45,615 - 43,776 = 1,839 | same RTL | 1,839 | 45,617 - 43,776 = 1,841 |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.8 ps (TT +140.6, FF +192.7) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +152.7, FF +201.9) | at 1228.8 MHz: +12.2 ps (TT +102.6, FF +147.2) |
+| Hold at SS, TT and FF, both modes | not negative | +11.7, +12.0, +9.3 ps | +17.4, +16.9, +10.0 ps | +15.5, +16.3, +10.0 ps | +14.7, +13.3, +9.5 ps |
+| Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,362 (bench `workload`) | 45,362 | 45,362 | 45,362 |
+| Report latency less 2,304 per pass | at most 6,500 | 45,615 - 43,776 = 1,839 | 1,839 | 1,839 | 45,617 - 43,776 = 1,841 |
 | Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 83,746 synthesized at LANES = 7 | same netlist | 83,747 synthesized from the patched RTL | 83,910 synthesized from the patched RTL |
-| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | flow, placed: 50.7% | flow, placed: 53.1% | 54.17% | 54.47% |
-| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | not yet measured | not yet measured | 0.53% | 1.16% (from its own scan netlist) |
-| SLVT share of cells | at most 32% | flow, clock tree: 10.6% | flow, clock tree: 10.7% | 10.66% | 11.14% |
-| Port registers against the mean clock arrival | within 45 ps | not yet measured | not yet measured | sign-off port skew 48.2 ps at SS against 45.21 ps, on `u_peak_search/freq_half_den[1]`, the first flop of scan chain 12 (2 of 240 over; TT 35.3, FF 28.0 ps); the flow's report: -15.1 to +7.7 ps west, -31.3 to +5.6 ps north | sign-off port skew 46.5 ps at SS against 40.69 ps, on `u_conj_product/k3[19]`, the register behind `scan_out[0]` (TT 38.8, FF 35.0 ps); the flow's report: -5.2 to +38.5 ps north, +0.5 to +16.1 ps west (limit 40.7 ps) |
-| Router violations, DRC, LVS | none | not yet routed | 0 (flow), DRC and LVS not yet run | 0, 0, clean | 0, 0, clean |
-| Slew at every pin | at most 320 ps | not yet routed | flow, after the ECO round: no violation | no pin over the limit; one clock pin at 110.7 ps at TT against 60 ps | no pin over the limit; clock pins at most 37.9 ps at TT (limit 60 ps) |
-| Static IR drop | at most 3% per rail | not yet run | not yet run | 1.57% (11.0 mV) at 64.6 mW | 0.94% (6.6 mV) at 72.0 mW |
-| Pins kept (north, west, south, notch; east order) | unchanged | reference | not yet compared | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1` on the built lists) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
-| Line and branch coverage | at least 90% | 99.5% and 98.7% | same RTL and bench | 99.5% and 98.7% on the patched RTL | 99.5% and 98.5% on the patched RTL |
-| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | same RTL and bench | 97% (29 of 30) and 90% (18 of 20) on the patched RTL | 93% (28 of 30) and 90% (18 of 20) on the patched RTL |
+| Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.96% | 54.16% | 54.16% | 54.42% |
+| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.79% | 0.50% | 0.50% | 0.98% (from its own scan netlist) |
+| SLVT share of cells | at most 32% | 10.63% | 10.67% | 10.67% | 11.28% |
+| Port registers against the mean clock arrival (sign-off port skew at SS, TT, FF) | 5% of the period (45.21 ps; grade 40.69 ps) | 39.9, 32.8, 28.6 ps | 23.1, 19.8, 18.0 ps | 22.8, 19.6, 17.8 ps | 40.4, 31.5, 27.2 ps; the project's clock report reads +42.1 ps against 40.7 (below) |
+| Clock pin slew at TT | at most 60 ps | 47.9 ps | 32.0 ps | 32.0 ps | 44.0 ps |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Slew at every pin | at most 320 ps | 272.7 ps | 237.3 ps | no pin over the limit | no pin over the limit |
+| Static IR drop | at most 3% per rail | 1.03% (7.2 mV) at 64.7 mW | 1.58% (11.1 mV) at 64.6 mW | 1.58% (11.1 mV) at 64.6 mW | 0.94% (6.6 mV) at 72.0 mW |
+| Pins kept (north, west, south, notch; east order) | unchanged | reference | passed against the base outline's (`make pin-compare`, 222 pins) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
+| Line and branch coverage | at least 90% | 99.5% and 98.7% | 99.5% and 98.7% | 99.5% and 98.7% on the patched RTL | 99.5% and 98.5% on the patched RTL |
+| Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | 97% and 90% | 97% and 90% on the patched RTL | 93% (28 of 30) and 90% (18 of 20) on the patched RTL |
 
 ECO 1 has targets of its own, set from the patch, which the sign-off command
 measures against the reduced outline's final database. Its new flop keeps
 the old register's name, as [runs/eco1-2.rst](runs/eco1-2.rst) explains.
 
-| ECO 1 target | Limit | Run refine-1 |
+| ECO 1 target | Limit | Run refine-2 |
 |---|---|---|
 | Cells added (AO22 and inverter of the scan mux, tie) | at most 3 | 3 |
 | Cells removed | none | 0 |
 | Cells resized and moved (the replaced register, under its name) | at most 1 each | 1 and 1 |
-| Nets rerouted | at most 60 | 60 |
+| Nets rerouted | at most 60 | 62 (missed) |
 | Routed clean at the first attempt, without a list of pins | yes | yes |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
@@ -117,7 +117,7 @@ check, the speed grade's synthesis and scan stage, `signoff run --early` on
 every level (both outlines at global placement, ECO 1 and the speed grade on
 their patched synthesis), the floorplan check's fault case on both outlines,
 the pin comparisons with their fault cases, the check of ECO 1's synthesis
-against run refine-1's hashes with its fault cases, the speed grade's chain
+against run refine-2's hashes with its fault cases, the speed grade's chain
 15 against the base scan netlist's with its fault case, and the scan-shift, four-state and
 register-port reset simulations with their fault cases, the last on the RTL
 sources, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
@@ -152,7 +152,7 @@ scans it at 813.8 ps, and runs the shared stages from the floorplan on in
 | `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
 | `make fast-checks` | the speed grade's own checks: scan shift, chain 15 against the base scan netlist's, four-state, register-port reset, pins against the tapeout level |
 | `make model-compare` | the SS model against flat timing on port paths |
-| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-1.sha256`, which holds only run refine-1's synthesis and scan stages, so the full check fails until a run of all levels records its list); the list of this build written to `build/hashes/levels.sha256` |
+| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-2.sha256`, every level of run refine-2); the list of this build written to `build/hashes/levels.sha256` |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
@@ -192,64 +192,56 @@ gate's timeline); the plan in [runs/memory.rst](runs/memory.rst), section 6,
 had estimated 4 hours 50 minutes to 5 hours 5 minutes.
 
 With the speed grade, `make signoff` builds and signs off four levels. In
-run refine-1 ([runs/refine-1.rst](runs/refine-1.rst)) the router's rounds at
-14 threads took 42 to 43 minutes for a route and 18 to 28 minutes for an ECO
-round, and they take turns on the pool. The four levels have seven such
-rounds (about 3 hours 45 minutes) and four sign-off runs of about 35 minutes
-each, which fit beside no round, so the whole run is estimated at about 6
-hours 30 minutes; no run has measured it.
-
-## Releases
-
-Releases 1.0 and 1.1 are of the RTL before the fits on A, whose sources
-are those of commit 4a6347b and earlier.
-
-| Release | Commit | Date | Result |
-|---|---|---|---|
-| 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
-| 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
-| 1.2 | - | - | not made: the RTL sources changed to the fits on A (commit 5f0c378) before its clean run; run fast-1 had signed off the grade of the earlier RTL (signoff-12, `--release`, [runs/fast-1.rst](runs/fast-1.rst)) |
+run refine-2 ([runs/refine-2.rst](runs/refine-2.rst)) the router's rounds at
+14 threads took 25 to 32 minutes for a route and 15 to 29 minutes for an ECO
+round, taking turns on the pool, and the sign-off runs 31 to 57 minutes, two
+at a time in a pool of 42 GB. From the clock trees to the end of the own
+checks, with the base outline's tree built four times, the run took 5 hours
+10 minutes. No clean run of `make signoff` from synthesis has measured the
+four levels.
 
 ## Open items
 
-`signoff/pending` holds no row. Both sign-off runs of run refine-1 failed
-the `clocks` check, and neither level is signed off. On the speed grade the
-last flop of scan chain 0, which drives `scan_out[0]`, sits 46.5 ps from the mean arrival of the port registers at SS, against
-40.69 ps. On ECO 1 the first flop of scan chain 12, which takes
-`scan_in[12]`, sits 48.2 ps early against 45.21 ps (2 of 240 port registers
-over), and the clock pin of `u_conj_product/reference_real_digits[17]`
-reaches 110.7 ps of slew at TT against 60 ps, on a leaf net whose buffer
-lies 68 um east of it. The clock-tree stage's port group and the project's
-clock report take only the registers of the west and north ports, while the
-sign-off command also counts the registers at both ends of every scan chain,
-and the ECO round splits clock nets for sink slew only on the speed grade
-(`CLOCK_SINK_SLEW`). Those two changes touch stages that every level shares,
-so they belong in the next run of all levels. The reduced outline has ECO
-1's clock tree, which ECO 1's `frozen` check holds, so its sign-off would
-meet the same two items.
+`signoff/pending` holds no row. ECO 1 is not signed off. Its sign-off run
+(signoff-17) passed every check but `goals`, whose ECO target allows 60
+rerouted nets and counted 62: the stage routes the patch's 9 nets afresh,
+and the detailed router rips up and reroutes nets around them. The target
+was set before run eco1-1 and is not changed. Bringing the count down needs
+the router held to the patch's nets, which was not tried.
 
-Run refine-1 has not finished the base
-outline (route, ECO round, views and sign-off) or the reduced outline's
-sign-off, whose `frozen` table starts from the base outline's final
-database. The own checks that need the base outline (the pin comparison of
-the two outlines, and the scan-shift and four-state runs on its final
-netlist) and the hash list of every level (`make build-hashes-record`) wait
-for it too; `runs/refine-1.sha256` holds only the synthesis and scan stages,
-which CI checks for ECO 1. `runs/signoff.csv` still holds the figures that
-sign-off recorded for the RTL before the fits on A, so the next run must
-record its own with `--record` before a run without it can compare them. The next run is `make signoff SIGNOFF_ARGS=--release`
-of the four levels from a clean checkout, estimated at about 6 hours 30
-minutes, which makes the RTL with the fits on A a release.
+On the speed grade the sign-off port skew at SS is 40.36 ps against
+40.69 ps, at `u_report_quantizer/read_pointer`, which sits behind a buffer
+of the ECO round's clock sink-slew split. The project's clock report, which
+reads the flow's own extraction, puts the same register at +42.1 ps against
+its 40.7 ps limit and fails, so `make signoff-fast` ends in an error although
+the sign-off command passed. The base outline's port skew is 39.9 ps against
+45.21 ps. Its clock tree leaves the report quantizer's north registers up to
+70 ps late, and `flow/scripts/port_subtrees.tcl` moves subtrees and delays
+early registers on that outline only. The other levels keep the per-register
+group of `cts.tcl`, and one method for every level was not tried.
+
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout has not been run
+on the RTL with the fits on A, so there is no release 1.2. Run refine-2 took
+synthesis to placement from run refine-1's build of the same sources and
+pulled in the base outline's clock-tree step and the second ECO round during
+the run ([runs/refine-2.rst](runs/refine-2.rst), section 1).
+
+`flow/scripts/read_constraints.tcl` stops the flow on a `check_setup` line
+that reads "There are N", but the timer writes "There is 1" for a single
+loop or unconstrained endpoint, so one such item would pass. No stage log of
+run refine-2 holds either line. The fix changes an input of every stage and
+is left to the next run of all levels.
 
 The accuracy of specification section 3.7 rests on sampling, about 15,000
 noise-free pairs in all, not on a proof; its worst case is a pair whose peak
 M takes the farther hypothesis (4.30/64 step against 4.5). Bit 18 of A never
 switches in the block, since `|S|` stays below 2^18 there (finding H5); the
-module test of the peak search drives it. The reduced outline's ECO round
-still routes afresh the nets of the two pins of
-`flow/eco_reroute_pins.reduced`, release 1.0's DRT-1231 stops, and its first
-attempt in run refine-1 stopped on DRT-1231 at a third pin; the cause was not
-found ([runs/eco1-1.rst](runs/eco1-1.rst)).
+module test of the peak search drives it. The base outline's ECO round
+stopped once on DRT-1231 and routed clean at its second attempt; the cause
+of such stops was not found ([runs/eco1-1.rst](runs/eco1-1.rst)). The
+ECO round's sink-slew split places its buffer at the centre of the slow
+registers, which helps little where they lie on both sides of the leaf
+buffer.
 
 The speed grade's placed SDC models the SRAM clock lead as -60 ps on the
 macro clock pins and on their gates, though the gates lead by 60 ps plus
@@ -257,7 +249,9 @@ their own delay, and it does not model the unit clock gates' enables, which
 the clock-tree stage's repair met instead (findings G1 and G4 in
 [doc/design_review.rst](doc/design_review.rst)). The port group of the
 clock-tree stage hangs a moved branch straight on a tree net; the ECO round
-buffers registers whose clock slew that leaves too high (G8). The locked
+buffers registers whose clock slew that leaves too high (G8), and their new
+clock nets are timed on estimates until routed, which the second ECO round
+covers. The locked
 bench lets mutant 30 of the grade's draw through, which the report
 quantizer's module test catches, and the bench never reads
 STATUS.REPORTING. ECO 1's register-port reset bench keeps its 904.2 ps
