@@ -200,6 +200,17 @@ checks, with the base outline's tree built four times, the run took 5 hours
 10 minutes. No clean run of `make signoff` from synthesis has measured the
 four levels.
 
+## Releases
+
+Releases 1.0 and 1.1 are of the RTL before the fits on A, whose sources
+are those of commit 4a6347b and earlier.
+
+| Release | Commit | Date | Result |
+|---|---|---|---|
+| 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
+| 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
+| 1.2 | - | - | not made: run refine-2 signed off the base outline, the reduced outline and the speed grade of the RTL with the fits on A, and ECO 1 missed one ECO target; it was not a clean-checkout `make signoff` ([runs/refine-2.rst](runs/refine-2.rst)) |
+
 ## Open items
 
 `signoff/pending` holds no row. ECO 1 is not signed off. Its sign-off run
