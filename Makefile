@@ -139,7 +139,7 @@ OPENROAD      = $(MEMORY_GATE) --gb $(MEMORY_STAGE) --name $(NAME)-$(notdir $@) 
 # The placed layout picture is drawn without a display.
 export QT_QPA_PLATFORM := offscreen
 
-STAGE_TCL := flow/scripts/libraries.tcl flow/scripts/corners.tcl flow/scripts/read_constraints.tcl \
+STAGE_TCL := flow/scripts/libraries.tcl flow/scripts/corners.tcl flow/scripts/read_constraints.tcl flow/scripts/constraint_faults.tcl \
              flow/scripts/check_supplies.tcl
 
 # A stage is redone when the content of its inputs changes, not their

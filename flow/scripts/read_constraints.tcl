@@ -19,9 +19,9 @@ if {$clocks_ideal && [info exists ::env(PLACED_SDC)]} {
 check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set constraint_log [utl::teeStringEnd]
 
-# A name that matches nothing is only a warning to the timer, and an
-# unconstrained endpoint only a line of check_setup. Both stop the flow.
-set constraint_faults [regexp -all -line -inline {^.*(?:not found|There are \d+).*$} $constraint_log]
+# A name that matches nothing, or a line of check_setup, stops the flow.
+source [file join [file dirname [info script]] constraint_faults.tcl]
+set constraint_faults [constraint_faults $constraint_log]
 if {[llength $constraint_faults] > 0} {
   puts "ERROR: the constraints do not hold the netlist"
   foreach line $constraint_faults { puts "  $line" }
