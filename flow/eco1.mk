@@ -99,7 +99,7 @@ $(BUILD)/eco/patch.tcl: $(BUILD)/eco/patch.stamp ;
 
 eco: $(BUILD)/eco/tfoe_eco.odb
 
-$(eval $(call inputs,eco1,flow/scripts/eco1.tcl $(STAGE_TCL) $(FUNC_SDC)))
+$(eval $(call inputs,eco1,flow/scripts/eco1.tcl flow/scripts/hold_wires.tcl $(STAGE_TCL) $(FUNC_SDC)))
 $(BUILD)/eco/tfoe_eco.odb: $(BUILD)/eco/patch.tcl $(ECO1_START)/final.odb $(BUILD)/inputs/eco1.sha256
 	ECO_START=$(ECO1_START)/final.odb $(MEMORY_GATE) --gb $(MEMORY_ROUTE) --name eco-$(NAME) -- \
 	  $(call OPENROAD_ROUTE,eco) flow/scripts/eco1.tcl 2>&1 | tee $(BUILD)/eco/eco1.log

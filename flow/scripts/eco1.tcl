@@ -130,11 +130,17 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 global_connect
 source flow/scripts/check_supplies.tcl
 
+# Every other routed net is held while the router works, so that it
+# routes the patch's nets around them and rips up none of them (run
+# refine-2's round, without this, left 53 more nets rerouted).
+source flow/scripts/hold_wires.tcl
+set held [hold_wires $block [dict keys $reroute]]
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -drc_report_iter_step 10 \
   -or_seed 42 \
   -verbose 1
+set stray_wires [release_wires $held]
 
 set antenna_count [check_antennas -report_file $reports/antennas.rpt]
 
@@ -185,6 +191,7 @@ set summary [list \
   "Cells added: [llength $new_insts]" \
   "Start cells moved in legalization: $moved" \
   "Nets routed afresh: [dict size $reroute]" \
+  "Nets held: [expr {[llength $held] / 2}], of which given a wire by the router: $stray_wires" \
   "Router violations: $violations" \
   "Antenna violations: $antenna_count" \
   [format "Setup at SS worst %.1f ps, hold worst %.1f ps at SS and %.1f ps at FF" \
@@ -194,7 +201,8 @@ puts $handle [join $summary \n]
 close $handle
 puts [join $summary \n]
 
-if {$violations > 0 || $antenna_count > 0 || $moved > 0} {
-  puts "ERROR: $violations router violations, $antenna_count antenna violations, $moved start cells moved"
+if {$violations > 0 || $antenna_count > 0 || $moved > 0 || $stray_wires > 0} {
+  puts "ERROR: $violations router violations, $antenna_count antenna violations, $moved start cells moved,\
+ $stray_wires held nets given a wire by the router"
   exit 1
 }

@@ -1,0 +1,93 @@
+# ==============================================================
+# hold_wires.tcl : keep the detailed router off the nets of a routed
+#                  database while it routes a few nets afresh
+# ==============================================================
+
+# The detailed router rips up and reroutes any net near a violation it
+# repairs, and neither a FIXED wire type nor dont_touch stops it. It
+# never reroutes a special net, whose shapes it takes as fixed
+# obstacles of that net. hold_wires therefore gives every routed signal
+# net but the ones to route a special copy of its shapes, detaches its
+# wire and marks the net special; release_wires undoes that and
+# attaches each net's own wire again, unchanged. Each wire object is
+# kept while detached, so a held net leaves the round with the very
+# wire it entered it with. The router also stops on a special net that
+# has route guides (DRT-0218), so a held net's guides are taken off
+# while it is held and made again after. The router's write-back of pin
+# access crashes on a special net's instance pin that keeps its chosen
+# access point from the earlier route, so those choices are cleared; the
+# router chooses again when it next routes such a pin.
+
+# Returns the held nets, each with its wire and guides, as a flat list
+# of pairs.
+proc hold_wires {block skip_names} {
+  set skip [dict create]
+  foreach name $skip_names { dict set skip $name 1 }
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set held {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net isSpecial]} continue
+    if {[dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set x [$point x]
+          set y [$point y]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          if {$via eq "NULL"} {
+            error "hold_wires: a via of [$net getName] has no master"
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                           [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+    $wire detach
+    $net setSpecial
+    lappend held $net [list $wire $guides]
+  }
+  puts "Nets held as special: [expr {[llength $held] / 2}], $shapes shapes"
+  return $held
+}
+
+# Gives each held net its own wire back and ends its special state. A
+# wire that the router left on a held net fails the round.
+proc release_wires {held} {
+  set stray 0
+  foreach {net kept} $held {
+    lassign $kept wire guides
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} { incr stray }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper connected
+      set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $connected
+    }
+  }
+  puts "Nets released: [expr {[llength $held] / 2}], $stray with a wire of the router"
+  return $stray
+}
