@@ -132,9 +132,20 @@ source flow/scripts/check_supplies.tcl
 
 # Every other routed net is held while the router works, so that it
 # routes the patch's nets around them and rips up none of them (run
-# refine-2's round, without this, left 53 more nets rerouted).
+# refine-2's round, without this, left 53 more nets rerouted). A net
+# with a wire over or within a margin of a new cell is left to the
+# router, since the new cells' pins and blockages may overlap it: with
+# those nets held as well, the round of run refine-3 reported no
+# violation, but sign-off's LVS found two shorts through the new flop.
+set hold_margin [expr {$dbu * 3 / 10}]
+set free_boxes {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  lappend free_boxes [list [expr {[$box xMin] - $hold_margin}] [expr {[$box yMin] - $hold_margin}] \
+                           [expr {[$box xMax] + $hold_margin}] [expr {[$box yMax] + $hold_margin}]]
+}
 source flow/scripts/hold_wires.tcl
-set held [hold_wires $block [dict keys $reroute]]
+set held [hold_wires $block [dict keys $reroute] $free_boxes]
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -drc_report_iter_step 10 \

@@ -18,15 +18,18 @@
 # access point from the earlier route, so those choices are cleared; the
 # router chooses again when it next routes such a pin.
 
-# Returns the held nets, each with its wire and guides, as a flat list
-# of pairs.
-proc hold_wires {block skip_names} {
+# A net with a shape inside one of the boxes in free_boxes (x_low y_low
+# x_high y_high, in database units) is not held: new cells there may
+# overlap its wires, and only the router can move them. Returns the
+# held nets, each with its wire and guides, as a flat list of pairs.
+proc hold_wires {block skip_names free_boxes} {
   set skip [dict create]
   foreach name $skip_names { dict set skip $name 1 }
   set path_itr [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   set held {}
+  set free {}
   set shapes 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -34,27 +37,52 @@ proc hold_wires {block skip_names} {
     if {[dict exists $skip [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
+    set copies {}
+    set near 0
     $path_itr begin $wire
     while {[$path_itr getNextPath $path]} {
       while {[$path_itr getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set x_low [$shape xMin]
+        set y_low [$shape yMin]
+        set x_high [$shape xMax]
+        set y_high [$shape yMax]
+        foreach box $free_boxes {
+          lassign $box bx_low by_low bx_high by_high
+          if {$x_high >= $bx_low && $x_low <= $bx_high && $y_high >= $by_low && $y_low <= $by_high} {
+            set near 1
+            break
+          }
+        }
+        if {$near} break
         if {[$shape isVia]} {
           set point [odb::dbWirePathShape_point_get $path_shape]
-          set x [$point x]
-          set y [$point y]
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getVia] }
           if {$via eq "NULL"} {
             error "hold_wires: a via of [$net getName] has no master"
           }
-          odb::dbSBox_create $swire $via $x $y NONE
+          lappend copies [list via $via [$point x] [$point y]]
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          lappend copies [list box [$shape getTechLayer] $x_low $y_low $x_high $y_high]
         }
-        incr shapes
       }
+      if {$near} break
+    }
+    if {$near} {
+      lappend free [$net getName]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach copy $copies {
+      if {[lindex $copy 0] eq "via"} {
+        lassign $copy kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $copy kind layer x_low y_low x_high y_high
+        odb::dbSBox_create $swire $layer $x_low $y_low $x_high $y_high NONE
+      }
+      incr shapes
     }
     set guides {}
     foreach guide [$net getGuides] {
@@ -68,6 +96,7 @@ proc hold_wires {block skip_names} {
     lappend held $net [list $wire $guides]
   }
   puts "Nets held as special: [expr {[llength $held] / 2}], $shapes shapes"
+  puts "Nets left to the router near the new cells: [llength $free] ([join [lsort $free] {, }])"
   return $held
 }
 
