@@ -125,7 +125,10 @@ fi
 iverilog -g2012 -o "$work/reg_reset.vvp" -s reg_reset_tb "$bench" "${files[@]}" "${models[@]}" \
   > "$work/iverilog.log" 2>&1 || give_up "iverilog failed, see $work/iverilog.log"
 
-timeout 300 vvp -n "$work/reg_reset.vvp" > "$work/vvp.log" 2>&1 || give_up "vvp failed, see $work/vvp.log"
+# The gate-level netlist's run took over 300 s on a 15-core machine
+# beside a sign-off run of 12 jobs (run refine-3), so it has 1,200 s; a
+# run that reaches the limit fails.
+timeout 1200 vvp -n "$work/reg_reset.vvp" > "$work/vvp.log" 2>&1 || give_up "vvp failed or timed out, see $work/vvp.log"
 grep -E "^(REG RESET|reg-reset run|case )" "$work/vvp.log"
 
 # --------------------------------------------------------------
