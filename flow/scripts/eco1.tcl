@@ -144,7 +144,14 @@ foreach inst $new_insts {
   lappend free_boxes [list [expr {[$box xMin] - $hold_margin}] [expr {[$box yMin] - $hold_margin}] \
                            [expr {[$box xMax] + $hold_margin}] [expr {[$box yMax] + $hold_margin}]]
 }
+# The router does not check every rule against a held net's shapes:
+# with only the new cells' nets left to it, sign-off found two M3 corner
+# spacing violations between the patch's new wires and held wires (run
+# refine-3). Every net with a wire within the margin of the patch's
+# route guides, inside which its new wires lie, is left to the router
+# too, so that it checks and repairs the spacing to them.
 source flow/scripts/hold_wires.tcl
+set free_boxes [concat $free_boxes [guide_boxes $block [dict keys $reroute] $hold_margin]]
 set held [hold_wires $block [dict keys $reroute] $free_boxes]
 detailed_route \
   -output_drc $reports/eco_drc.rpt \

@@ -28,6 +28,18 @@ proc hold_wires {block skip_names free_boxes} {
   set path_itr [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
+  # The boxes are filed by the 10 um bins that they touch, so that each
+  # shape is tested against the boxes of its own bins only.
+  set bin [expr {10 * [$block getDefUnits]}]
+  set bins [dict create]
+  foreach box $free_boxes {
+    lassign $box bx_low by_low bx_high by_high
+    for {set i [expr {$bx_low / $bin}]} {$i <= $bx_high / $bin} {incr i} {
+      for {set j [expr {$by_low / $bin}]} {$j <= $by_high / $bin} {incr j} {
+        dict lappend bins "$i,$j" $box
+      }
+    }
+  }
   set held {}
   set free {}
   set shapes 0
@@ -47,11 +59,16 @@ proc hold_wires {block skip_names free_boxes} {
         set y_low [$shape yMin]
         set x_high [$shape xMax]
         set y_high [$shape yMax]
-        foreach box $free_boxes {
-          lassign $box bx_low by_low bx_high by_high
-          if {$x_high >= $bx_low && $x_low <= $bx_high && $y_high >= $by_low && $y_low <= $by_high} {
-            set near 1
-            break
+        for {set i [expr {$x_low / $bin}]} {$i <= $x_high / $bin && !$near} {incr i} {
+          for {set j [expr {$y_low / $bin}]} {$j <= $y_high / $bin && !$near} {incr j} {
+            if {![dict exists $bins "$i,$j"]} continue
+            foreach box [dict get $bins "$i,$j"] {
+              lassign $box bx_low by_low bx_high by_high
+              if {$x_high >= $bx_low && $x_low <= $bx_high && $y_high >= $by_low && $y_low <= $by_high} {
+                set near 1
+                break
+              }
+            }
           }
         }
         if {$near} break
@@ -96,7 +113,7 @@ proc hold_wires {block skip_names free_boxes} {
     lappend held $net [list $wire $guides]
   }
   puts "Nets held as special: [expr {[llength $held] / 2}], $shapes shapes"
-  puts "Nets left to the router near the new cells: [llength $free] ([join [lsort $free] {, }])"
+  puts "Nets left to the router near the given boxes: [llength $free] ([join [lsort $free] {, }])"
   return $held
 }
 
@@ -119,4 +136,20 @@ proc release_wires {held} {
   }
   puts "Nets released: [expr {[llength $held] / 2}], $stray with a wire of the router"
   return $stray
+}
+
+# The route guides of the named nets, each grown by margin (database
+# units) on every side.
+proc guide_boxes {block names margin} {
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "guide_boxes: no net $name" }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $boxes
 }
