@@ -157,8 +157,9 @@ E3     The pin falls 100 ps before an edge at which the request is first    medi
                                                                                                                                                    netlist
 E4     The start database is filled, so a round that locks every start      medium    fill is removed in a window around the old flop and placed   sign-off ``frozen`` and the ECO   covered
        cell cannot place the new ones                                                 again after routing; it is excepted in ``[frozen]``          targets
-E5     The router reroutes neighbours of a changed net, so a target of the  low       the target counts the nets routed afresh by the stage and    ``nets_rerouted`` against its     covered
-       patched nets alone is missed                                                   those of the router's windows                                target
+E5     The router reroutes neighbours of a changed net, so a target of the  low       the stage holds every other routed net while the router      ``nets_rerouted`` against its     covered
+       patched nets alone is missed                                                   works (``flow/scripts/hold_wires.tcl``), so only the         target (run refine-3)
+                                                                                      patch's nets are routed
 E6     The first ECO script chose the net for the new flop's clear by       high      ``test_mode`` is a free input in the script's simulation,    ``make scan-shift-eco1`` (chain   covered
        simulation with ``test_mode`` held at 0, and took the NOR2 that                and every constant pin gets a tie of its own beside the      15); the patch report names
        gives ``stage2_n & !test_mode``: in shift the flop is held clear               flop                                                         ``reg_rst_sync_n``
