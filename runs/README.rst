@@ -96,6 +96,10 @@ signoff-15   base outline        sign-off         +35.8      0         +9.3     
 signoff-16   reduced outline     sign-off         +40.8      0         +10.0      0         0      10,967
 signoff-17   ECO 1               sign-off fail    +40.8      0         +10.0      -         0      10,967
 signoff-18   speed grade         sign-off         +12.2      0         +9.5       0         0      11,063
+refine-3     reduced outline     detailed route   +40.8      0         -11.5      0         0      -
+refine-3     reduced outline     ECO              +40.8      0         +10.0      0         0      -
+refine-3     ECO 1               ECO              +40.8      0         +10.0      -         0      -
+signoff-19   ECO 1               sign-off         +40.8      0         +10.0      -         0      10,967
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -114,7 +118,11 @@ same netlists, with the port registers held to the mean clock arrival on
 every level and a second ECO round where the first one misses; its
 sign-off runs are signoff-15 to signoff-18, and ``tfoe.png``,
 ``tfoe_reduced.png``, ``tfoe_reduced_eco1.png`` and ``tfoe_fast.png`` are
-its routed layouts. From fast-trial on, hold at
+its routed layouts. refine-3.rst rebuilds the reduced outline on another
+machine and lays ECO 1 out with the router held to the patch's nets, in
+three rounds of which the first two failed sign-off (LVS, then routing) and
+were stopped; its sign-off run is signoff-19, ``tfoe_reduced_eco1.png`` its
+routed layout and refine-3.sha256 its hash list. From fast-trial on, hold at
 placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
 route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.

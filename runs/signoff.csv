@@ -58,7 +58,7 @@ tfoe_reduced_eco1,core_area_um2,40947.4
 tfoe_reduced_eco1,die_area_um2,41278.1
 tfoe_reduced_eco1,excepted_endpoints,396
 tfoe_reduced_eco1,exceptions,18
-tfoe_reduced_eco1,hold_slack_ns,0.010022
+tfoe_reduced_eco1,hold_slack_ns,0.010021
 tfoe_reduced_eco1,max_delays_ns,4.9732
 tfoe_reduced_eco1,period_ns,0.9042
 tfoe_reduced_eco1,power_mw,64.6365
@@ -66,4 +66,4 @@ tfoe_reduced_eco1,report_latency_margin,1839
 tfoe_reduced_eco1,setup_slack_ns,0.040766
 tfoe_reduced_eco1,synth_cells,83747
 tfoe_reduced_eco1,timed_endpoints,32591
-tfoe_reduced_eco1,wire_length_um,397732
+tfoe_reduced_eco1,wire_length_um,397736

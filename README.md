@@ -33,33 +33,32 @@ section 11).
 
 The RTL sources fit the peak interpolation on the fit amplitude A
 (doc/spec.rst, section 3.7), which changes every netlist of releases 1.0 and
-1.1 and of run fast-1. Run refine-2 ([runs/refine-2.rst](runs/refine-2.rst))
-lays out every level from that RTL with the port registers held to the
-mean clock arrival on every level. It ran in a clean clone of commit 6164e14,
-with the base outline's clock-tree step and the second ECO round pulled in
-up to commit 390ea58, and took synthesis to placement from run refine-1's
-build of the same sources. The base outline, the reduced outline and the
-speed grade are signed off. ECO 1 passes every check but one of its ECO
-targets, 62 nets rerouted against at most 60. The table gives each target
-against that run. The figures are the sign-off command's, or the project's
-own checks in the same run.
+1.1 and of run fast-1. Every level is signed off on that RTL. Run refine-2
+([runs/refine-2.rst](runs/refine-2.rst)) laid out every level, with the port
+registers held to the mean clock arrival, and signed off the base outline,
+the reduced outline and the speed grade. Run refine-3
+([runs/refine-3.rst](runs/refine-3.rst)) rebuilt the reduced outline, whose
+final DEF, netlist and SPEF equal run refine-2's, and signed off ECO 1,
+whose stage now holds every net that the patch does not need while the
+router works. The table gives each target against those runs. The figures
+are the sign-off command's, or the project's own checks in the same run.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-16, 30 checks) | SIGNOFF FAIL (signoff-17): 29 checks passed, `goals` failed on nets rerouted, 62 against 60 | SIGNOFF PASS (signoff-18, 30 checks) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-16, 30 checks) | SIGNOFF PASS (signoff-19, 30 checks) | SIGNOFF PASS (signoff-18, 30 checks) |
 | Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2, outline kept (`frozen`) | 41,278 um^2, outline kept (`frozen`) |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.8 ps (TT +140.6, FF +192.7) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +152.7, FF +201.9) | at 1228.8 MHz: +12.2 ps (TT +102.6, FF +147.2) |
-| Hold at SS, TT and FF, both modes | not negative | +11.7, +12.0, +9.3 ps | +17.4, +16.9, +10.0 ps | +15.5, +16.3, +10.0 ps | +14.7, +13.3, +9.5 ps |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.8 ps (TT +140.6, FF +192.7) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.6, FF +147.2) |
+| Hold at SS, TT and FF, both modes | not negative | +11.7, +12.0, +9.3 ps | +17.4, +16.9, +10.0 ps | +17.4, +16.9, +10.0 ps | +14.7, +13.3, +9.5 ps |
 | Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,362 (bench `workload`) | 45,362 | 45,362 | 45,362 |
 | Report latency less 2,304 per pass | at most 6,500 | 45,615 - 43,776 = 1,839 | 1,839 | 1,839 | 45,617 - 43,776 = 1,841 |
 | Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 83,746 synthesized at LANES = 7 | same netlist | 83,747 synthesized from the patched RTL | 83,910 synthesized from the patched RTL |
 | Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.96% | 54.16% | 54.16% | 54.42% |
 | Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.79% | 0.50% | 0.50% | 0.98% (from its own scan netlist) |
 | SLVT share of cells | at most 32% | 10.63% | 10.67% | 10.67% | 11.28% |
-| Port registers against the mean clock arrival (sign-off port skew at SS, TT, FF) | 5% of the period (45.21 ps; grade 40.69 ps) | 39.9, 32.8, 28.6 ps | 23.1, 19.8, 18.0 ps | 22.8, 19.6, 17.8 ps | 40.4, 31.5, 27.2 ps; the project's clock report reads +42.1 ps against 40.7 (below) |
+| Port registers against the mean clock arrival (sign-off port skew at SS, TT, FF) | 5% of the period (45.21 ps; grade 40.69 ps) | 39.9, 32.8, 28.6 ps | 23.1, 19.8, 18.0 ps | 23.1, 19.8, 18.0 ps | 40.4, 31.5, 27.2 ps; the project's clock report reads +42.1 ps against 40.7 (below) |
 | Clock pin slew at TT | at most 60 ps | 47.9 ps | 32.0 ps | 32.0 ps | 44.0 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Slew at every pin | at most 320 ps | 272.7 ps | 237.3 ps | no pin over the limit | no pin over the limit |
+| Slew at every pin | at most 320 ps | 272.7 ps | 237.3 ps | 237.3 ps | no pin over the limit |
 | Static IR drop | at most 3% per rail | 1.03% (7.2 mV) at 64.7 mW | 1.58% (11.1 mV) at 64.6 mW | 1.58% (11.1 mV) at 64.6 mW | 0.94% (6.6 mV) at 72.0 mW |
 | Pins kept (north, west, south, notch; east order) | unchanged | reference | passed against the base outline's (`make pin-compare`, 222 pins) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
 | Line and branch coverage | at least 90% | 99.5% and 98.7% | 99.5% and 98.7% | 99.5% and 98.7% on the patched RTL | 99.5% and 98.5% on the patched RTL |
@@ -69,13 +68,13 @@ ECO 1 has targets of its own, set from the patch, which the sign-off command
 measures against the reduced outline's final database. Its new flop keeps
 the old register's name, as [runs/eco1-2.rst](runs/eco1-2.rst) explains.
 
-| ECO 1 target | Limit | Run refine-2 |
+| ECO 1 target | Limit | Run refine-3 (signoff-19) |
 |---|---|---|
 | Cells added (AO22 and inverter of the scan mux, tie) | at most 3 | 3 |
 | Cells removed | none | 0 |
 | Cells resized and moved (the replaced register, under its name) | at most 1 each | 1 and 1 |
-| Nets rerouted | at most 60 | 62 (missed) |
-| Routed clean at the first attempt, without a list of pins | yes | yes |
+| Nets rerouted | at most 60 | 16 |
+| Routed clean at the first attempt, without a list of pins | yes | yes, in the stage's third version; the first two routed clean but failed sign-off ([runs/refine-3.rst](runs/refine-3.rst)) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. The
 DRC entry is the sign-off command's run of the platform's KLayout deck, which
@@ -117,13 +116,14 @@ check, the speed grade's synthesis and scan stage, `signoff run --early` on
 every level (both outlines at global placement, ECO 1 and the speed grade on
 their patched synthesis), the floorplan check's fault case on both outlines,
 the pin comparisons with their fault cases, the check of ECO 1's synthesis
-against run refine-2's hashes with its fault cases, the speed grade's chain
+against the hash list that `HASH_LIST` names, with its fault cases, the speed grade's chain
 15 against the base scan netlist's with its fault case, and the scan-shift, four-state and
 register-port reset simulations with their fault cases, the last on the RTL
 sources, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
-which took 15 minutes 47 seconds from a clean clone of commit 6164e14 without
-HOME, at low priority on the machine below while run refine-2 built its
-clock trees and routed beside it.
+which took 34 minutes 37 seconds from a clean clone of commit 0fb5eb8 without
+HOME, at the lowest priority on the machine of run refine-3 beside ECO 1's
+sign-off run of 12 jobs, above the aim of 20 minutes; on the machine of run
+refine-2 it took 15 minutes 47 seconds at commit 6164e14.
 
 ## Flow
 
@@ -152,7 +152,7 @@ scans it at 813.8 ps, and runs the shared stages from the floorplan on in
 | `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
 | `make fast-checks` | the speed grade's own checks: scan shift, chain 15 against the base scan netlist's, four-state, register-port reset, pins against the tapeout level |
 | `make model-compare` | the SS model against flat timing on port paths |
-| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-2.sha256`, every level of run refine-2); the list of this build written to `build/hashes/levels.sha256` |
+| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-3.sha256`: the reduced outline and ECO 1 of run refine-3, the base outline and the speed grade of run refine-2); the list of this build written to `build/hashes/levels.sha256` |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
@@ -165,6 +165,11 @@ of port registers late, moves subtrees and delays early registers in
 `flow/scripts/port_subtrees.tcl` (`PORT_SUBTREE_TARGET`). The ECO round
 gives a register whose clock slew at SS is over `CLOCK_SINK_SLEW` a buffer
 of its own on every level.
+
+ECO 1's stage routes the patch's nets afresh and, with
+`flow/scripts/hold_wires.tcl`, holds every other routed net while the
+detailed router works, except the nets with a wire over or within 0.3 um of
+a new cell or of the patch's route guides, which it leaves to the router.
 
 `eco/retired/eco_reroute_pins.reduced` holds the two DRT-1231 pins of run
 reduced-1, which the reduced outline's ECO round routed afresh from its
@@ -198,7 +203,11 @@ round, taking turns on the pool, and the sign-off runs 31 to 57 minutes, two
 at a time in a pool of 42 GB. From the clock trees to the end of the own
 checks, with the base outline's tree built four times, the run took 5 hours
 10 minutes. No clean run of `make signoff` from synthesis has measured the
-four levels.
+four levels. In run refine-3, on another machine of 15 cores and 47 GB, the
+reduced outline's route took 68.3 minutes and its ECO round 39.0, about
+twice as long as in run refine-2; ECO 1's round, which holds the other
+nets, took 13.9 minutes at a peak of 11.2 GB, and its sign-off run at 12
+jobs 44.7 minutes at 22.4 GB.
 
 ## Releases
 
@@ -209,16 +218,22 @@ are those of commit 4a6347b and earlier.
 |---|---|---|---|
 | 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
 | 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
-| 1.2 | - | - | not made: run refine-2 signed off the base outline, the reduced outline and the speed grade of the RTL with the fits on A, and ECO 1 missed one ECO target; it was not a clean-checkout `make signoff` ([runs/refine-2.rst](runs/refine-2.rst)) |
+| 1.2 | - | - | not made: runs refine-2 and refine-3 signed off every level of the RTL with the fits on A, but neither was a clean-checkout `make signoff` ([runs/refine-2.rst](runs/refine-2.rst), [runs/refine-3.rst](runs/refine-3.rst)) |
 
 ## Open items
 
-`signoff/pending` holds no row. ECO 1 is not signed off. Its sign-off run
-(signoff-17) passed every check but `goals`, whose ECO target allows 60
-rerouted nets and counted 62: the stage routes the patch's 9 nets afresh,
-and the detailed router rips up and reroutes nets around them. The target
-was set before run eco1-1 and is not changed. Bringing the count down needs
-the router held to the patch's nets, which was not tried.
+`signoff/pending` holds no row. ECO 1's stage holds the nets that the patch
+does not need as special nets while the router works, and the router does
+not check every rule against them: with only the new cells' nets left to
+it, sign-off found two shorts, and with the nets near the new cells left to
+it as well, two M3 corner spacing violations (run refine-3, section 3). The
+stage now leaves to the router every net with a wire within 0.3 um of a new
+cell or of the patch's route guides, and sign-off found no violation, but a
+patch whose new wires leave their guides by more than that margin could
+again break a rule against a held wire that the round does not report. The
+held nets' guides are made again after the round, and on a small trial
+block a second router pass over nets whose guides had been made again
+stopped on DRT-0218, so the stage runs the router once.
 
 On the speed grade the sign-off port skew at SS is 40.36 ps against
 40.69 ps, at `u_report_quantizer/read_pointer`, which sits behind a buffer
@@ -235,13 +250,19 @@ group of `cts.tcl`, and one method for every level was not tried.
 on the RTL with the fits on A, so there is no release 1.2. Run refine-2 took
 synthesis to placement from run refine-1's build of the same sources and
 pulled in the base outline's clock-tree step and the second ECO round during
-the run ([runs/refine-2.rst](runs/refine-2.rst), section 1).
-
-`flow/scripts/read_constraints.tcl` stops the flow on a `check_setup` line
-that reads "There are N", but the timer writes "There is 1" for a single
-loop or unconstrained endpoint, so one such item would pass. No stage log of
-run refine-2 holds either line. The fix changes an input of every stage and
-is left to the next run of all levels.
+the run ([runs/refine-2.rst](runs/refine-2.rst), section 1). Run refine-3
+built the reduced outline and ECO 1 only, with ECO 1's stage changes pulled
+in before its round ([runs/refine-3.rst](runs/refine-3.rst)). Its reduced
+outline has run refine-2's DEF, netlist and SPEF, but its global-route,
+route, ECO and final databases differ in bytes from run refine-2's, for a
+reason not found; the base outline was not built, so the reduced outline's
+sign-off (its `[frozen]` table starts from the base outline's database)
+was not run again. The speed grade's sign-off run signoff-18 compared its
+ports, pins, pin order and outline with run refine-2's ECO 1 database, not
+with run refine-3's. Run refine-3's stages read the flow's constraint check
+with check_setup's single-item lines ("There is 1 ..."), which the check
+missed up to commit 16e9ab8; the base outline and the speed grade were laid
+out before it.
 
 The accuracy of specification section 3.7 rests on sampling, about 15,000
 noise-free pairs in all, not on a proof; its worst case is a pair whose peak
