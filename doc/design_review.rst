@@ -189,7 +189,10 @@ pin falls at SS, against the 904.2 ps bound (run eco1-2). E4 and E5 rest on
 sign-off's ``frozen`` and ``goals`` on the ECO level. Run eco1-1, which also
 routed the nets of the cells beside the new ones afresh, rerouted 64 nets
 against the target of 60. Run eco1-2, which routes only the patch's 9 nets
-afresh, rerouted 52, and passed both checks in sign-off run signoff-9.
+afresh, rerouted 52, and passed both checks in sign-off run signoff-9. Run
+refine-2 rerouted 62 and failed the target (signoff-17); run refine-3, whose
+stage holds every net but those near the patch, rerouted 16 and passed
+(signoff-19).
 
 The bench of E2 and E9 works at the ports in zero-delay simulation, which
 leaves four things unshown (verification plan, section 7): the window
