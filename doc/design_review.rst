@@ -157,9 +157,12 @@ E3     The pin falls 100 ps before an edge at which the request is first    medi
                                                                                                                                                    netlist
 E4     The start database is filled, so a round that locks every start      medium    fill is removed in a window around the old flop and placed   sign-off ``frozen`` and the ECO   covered
        cell cannot place the new ones                                                 again after routing; it is excepted in ``[frozen]``          targets
-E5     The router reroutes neighbours of a changed net, so a target of the  low       the stage holds every other routed net while the router      ``nets_rerouted`` against its     covered
-       patched nets alone is missed                                                   works (``flow/scripts/hold_wires.tcl``), so only the         target (run refine-3)
-                                                                                      patch's nets are routed
+E5     The router reroutes neighbours of a changed net, so a target of the  low       the stage holds every routed net with no wire within 0.3 um  ``nets_rerouted`` against its     covered
+       patched nets alone is missed                                                   of a new cell or of the patch's route guides while the       target (run refine-3)
+                                                                                      router works (``flow/scripts/hold_wires.tcl``); the nets
+                                                                                      within that reach are left to the router with the patch's
+                                                                                      (396 in run refine-3, of which sign-off counted 16
+                                                                                      rerouted)
 E6     The first ECO script chose the net for the new flop's clear by       high      ``test_mode`` is a free input in the script's simulation,    ``make scan-shift-eco1`` (chain   covered
        simulation with ``test_mode`` held at 0, and took the NOR2 that                and every constant pin gets a tie of its own beside the      15); the patch report names
        gives ``stage2_n & !test_mode``: in shift the flop is held clear               flop                                                         ``reg_rst_sync_n``

@@ -55,8 +55,10 @@ max    = 1
 # Set before run eco1-1 from the 24 nets that its stage routed afresh
 # (the 9 nets of the patch and the 15 of the cells beside the new
 # ones), with room for the nets that the detailed router rips up near
-# them. Since run eco1-2 the stage routes the patch's 9 nets only, and
-# since run refine-3 it holds every other net while the router works.
+# them. The stage routes the patch's nets afresh and holds every other
+# routed net while the router works, but for the nets with a wire
+# within 0.3 um of a new cell or of the patch's route guides, which it
+# leaves to the router (flow/scripts/hold_wires.tcl).
 [[goal]]
 figure = "nets_rerouted"
 max    = 60

@@ -118,13 +118,98 @@ report_check_types -max_slew -max_capacitance -violators > $reports/electrical_b
 # its registers, since a leaf whose registers are all slow is one
 # buffer short, which a buffer in series does not mend. Sign-off holds
 # clock pins to 60 ps at TT, where slews are about 8% below SS.
+#
+# A buffer in series delays its registers by its own delay. The port
+# registers are held within 5% of the period of the mean arrival, and
+# the port group of the clock-tree stage hangs them on upper tree
+# levels to centre them, so a series buffer pushed them out (run
+# refine-2: u_report_quantizer/read_pointer of the speed grade at
+# +42.1 ps against 40.7). The slow port registers of a net on the
+# ungated tree therefore get a buffer of their own, which is hung on
+# the tree driver that centres them on the mean, as the port group
+# chooses: by the driver's arrival plus the buffer's delay, and 0.1 ps
+# for every um of new clock wire.
+
+# The ungated core tree: every buffer reached from the clock port
+# through buffers alone.
+set tree_drivers {}
+set tree_names [dict create]
+set pending [list [$block findNet core_clk]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend tree_drivers $inst
+    dict set tree_names [$inst getName] 1
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+
+# The port registers, as the clock-tree stage's port group and the
+# clock report take them: the core_clk registers behind the west and
+# north inputs and ahead of their outputs, and the first and last
+# register of every scan chain.
+set port_registers [dict create]
+set port_cells [get_fanout -from [get_ports {est_valid est_data[*] est_side[*] rpt_ready scan_in[*]}] \
+                  -endpoints_only -only_cells -flat]
+foreach pin [get_fanin -to [get_ports {est_ready rpt_valid rpt_data[*] scan_out[*]}] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} { lappend port_cells [get_cells -of_objects $pin] }
+}
+set core_cells [dict create]
+foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
+  dict set core_cells [get_full_name $cell] 1
+}
+foreach cell $port_cells {
+  if {![dict exists $core_cells [get_full_name $cell]]} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  dict set port_registers [$inst getName] 1
+}
+if {[dict size $port_registers] == 0} {
+  puts "ERROR: no port register found"
+  exit 1
+}
+
+proc core_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# Offsets of the port registers from the mean, the furthest first.
+proc port_spread {} {
+  set mean [core_mean]
+  set worst_name ""
+  set worst 0.0
+  foreach name [dict keys $::port_registers] {
+    set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+    if {abs($offset) >= abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  return [list $worst $worst_name]
+}
+
+lassign [port_spread] worst worst_name
+lappend summary [format "  port register furthest from the mean at SS: %+.1f ps (%s)" $worst $worst_name]
+
 set splits [dict create]
+set port_splits [dict create]
 if {[info exists ::env(CLOCK_SINK_SLEW)]} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set buffers 0
     set registers 0
     set slow {}
+    set slow_ports {}
+    set on_tree [expr {[$net getFirstOutput] ne "NULL"
+                       && [dict exists $tree_names [[[$net getFirstOutput] getInst] getName]]}]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
@@ -135,19 +220,28 @@ if {[info exists ::env(CLOCK_SINK_SLEW)]} {
       if {![regexp {^(DFF|SDF)} [$master getName]]} continue
       incr registers
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[get_property $pin slew_max_rise] > $::env(CLOCK_SINK_SLEW)} { lappend slow $iterm }
+      if {[get_property $pin slew_max_rise] > $::env(CLOCK_SINK_SLEW)} {
+        if {$on_tree && [dict exists $port_registers [[$iterm getInst] getName]]} {
+          lappend slow_ports $iterm
+        } else {
+          lappend slow $iterm
+        }
+      }
     }
-    if {[llength $slow] == 0} continue
-    if {$buffers > 0 || 2 * [llength $slow] < $registers} {
-      dict set splits [$net getName] $slow
+    set count [expr {[llength $slow] + [llength $slow_ports]}]
+    if {$count == 0} continue
+    if {$buffers > 0 || 2 * $count < $registers} {
+      if {[llength $slow] > 0} { dict set splits [$net getName] $slow }
+      if {[llength $slow_ports] > 0} { dict set port_splits [$net getName] $slow_ports }
     } else {
-      puts "Clock net [$net getName]: [llength $slow] of $registers registers over $::env(CLOCK_SINK_SLEW) ps, not split"
+      puts "Clock net [$net getName]: $count of $registers registers over $::env(CLOCK_SINK_SLEW) ps, not split"
     }
   }
 }
 
 set needed [expr {[dict get $found slew] > 0 || [dict get $found capacitance] > 0 \
-                  || [dict get $found setup] || [dict get $found hold] || [dict size $splits] > 0}]
+                  || [dict get $found setup] || [dict get $found hold] || [dict size $splits] > 0
+                  || [dict size $port_splits] > 0}]
 
 if {!$needed} {
   lappend summary "No miss within the margins: no repair round"
@@ -175,7 +269,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -start_incremental
 
-dict for {name iterms} $splits {
+# A buffer at the centre of the registers that it takes
+proc split_buffer {name iterms suffix} {
+  global block
   set x 0
   set y 0
   set pins {}
@@ -188,11 +284,86 @@ dict for {name iterms} $splits {
   set dbu [$block getDefUnits]
   set location [list [expr {$x / [llength $iterms] / double($dbu)}] [expr {$y / [llength $iterms] / double($dbu)}]]
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0] -net [get_nets $name] -load_pins $pins \
-    -location $location -buffer_name ${name}_split -net_name ${name}_split_net
-  [[lindex $iterms 0] getNet] setSigType CLOCK
+    -location $location -buffer_name ${name}_$suffix -net_name ${name}_${suffix}_net
+  # With one load pin the tool may name the buffer itself, so the
+  # buffer is found as the driver of the registers' new net.
+  set net [[lindex $iterms 0] getNet]
+  $net setSigType CLOCK
+  return [[$net getFirstOutput] getInst]
 }
-if {[dict size $splits] > 0} {
-  lappend summary "Clock branches split for sink slew: [dict size $splits], [llength [concat {*}[dict values $splits]]] registers"
+
+proc distance {inst_a inst_b} {
+  set a [$inst_a getBBox]
+  set b [$inst_b getBBox]
+  return [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2 +
+                abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2}]
+}
+
+# The points where a port buffer can be hung: the driver and every
+# sink pin of each net of the ungated tree, with their arrivals on the
+# routed wires before any buffer is added.
+set mean_before [core_mean]
+set tree_points {}
+foreach driver $tree_drivers {
+  set net [[$driver findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set box [$inst getBBox]
+    lappend tree_points [list [$net getName] [$inst getName] [get_property $pin arrival_max_rise] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+dict for {name iterms} $splits {
+  split_buffer $name $iterms split
+}
+
+# Each port buffer is put in series first, which gives its delay to
+# its registers (its new net has no wire yet). It is then hung on the
+# tree net, at the point whose arrival plus that delay centres them on
+# the mean, with 0.1 ps added for every um from that point to the
+# buffer. The registers that the buffer takes are no such point.
+set dbu [$block getDefUnits]
+dict for {name iterms} $port_splits {
+  set moving [dict create]
+  foreach iterm $iterms { dict set moving [[$iterm getInst] getName] 1 }
+  set series_point [[[$block findNet $name] getFirstOutput] getInst]
+  set buffer [split_buffer $name $iterms port_split]
+  set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+  set hangs {}
+  foreach iterm $iterms {
+    lappend hangs [expr {[get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise] - $input_arrival}]
+  }
+  set hang [expr {([tcl::mathfunc::min {*}$hangs] + [tcl::mathfunc::max {*}$hangs]) / 2.0}]
+  set box [$buffer getBBox]
+  set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_score 1e9
+  foreach point $tree_points {
+    lassign $point net_name inst_name arrival x y
+    if {[dict exists $moving $inst_name]} continue
+    set centre [expr {$arrival + $hang - $mean_before}]
+    set reach [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+    set score [expr {abs($centre) + 0.1 * $reach}]
+    if {$score < $best_score} {
+      set best $point
+      set best_score $score
+      set best_centre $centre
+      set best_reach $reach
+    }
+    if {$inst_name eq [$series_point getName] && $net_name eq $name} { set series_centre $centre }
+  }
+  lassign $best net_name inst_name
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [$block findNet $net_name]
+  lappend summary [format "Port registers split from %s: %d on %s, hung on %s at %s (centre %+.1f ps, in series %+.1f ps, buffer %.1f ps, %.1f um from the point)" \
+    $name [llength $iterms] [$buffer getName] $net_name $inst_name $best_centre $series_centre $hang $best_reach]
+}
+if {[dict size $splits] + [dict size $port_splits] > 0} {
+  lappend summary "Clock branches split for sink slew: [dict size $splits] in series, [llength [concat {*}[dict values $splits]]] registers; [dict size $port_splits] of port registers, [llength [concat {*}[dict values $port_splits]]] registers"
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -340,7 +511,11 @@ unset_case_analysis [get_ports test_mode]
 read_spef -corner ss $build/eco/tfoe_eco.spef
 read_spef -corner ff $build/eco/tfoe_eco.spef
 
+# The stage's test of a miss reads the four figures after "After the
+# round", so the port registers' line comes ahead of them.
 set found [misses]
+lassign [port_spread] worst worst_name
+lappend summary [format "Extracted, port register furthest from the mean at SS: %+.1f ps (%s)" $worst $worst_name]
 lappend summary [describe "After the round, extracted" $found]
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_after.rpt
 set_case_analysis 0 [get_ports scan_en]
