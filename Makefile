@@ -340,7 +340,7 @@ pin-compare-eco1-fault:
 # A rebuild of the same commit must give the netlists and databases of
 # the run that HASH_LIST records, byte for byte. A run without such a
 # list writes one for its record.
-HASH_LIST   ?= runs/refine-3.sha256
+HASH_LIST   ?= runs/refine-4.sha256
 HASH_RECORD := build/hashes/levels.sha256
 
 build-hashes:

@@ -250,6 +250,10 @@ G7     The port register spread was printed by the tree stage but not       low 
 G8     A port branch moved by the group hangs straight on an upper tree     medium    the ECO round gives registers on a net that also drives      sign-off ``clocks``               fixed
        net: six output stage registers reached 62.5 ps of clock slew at               clock buffers, with clock slew over 60 ps at SS, a buffer
        TT against 60 ps (sign-off run signoff-10)                                     of their own (``CLOCK_SINK_SLEW``)
+G9     G8's buffer sits in series, so it delays the port registers that it  medium    the slow port registers of a net on the ungated tree get a   the project's clock report on     fixed
+       takes by its own delay: ``u_report_quantizer/read_pointer`` at                 buffer of their own, hung on the tree point whose arrival    the ECO database; sign-off
+       +42.1 ps of the mean against 40.7 ps in the project's clock report             plus the buffer's delay centres them on the mean, with 0.1   ``clocks``
+       (run refine-2)                                                                 ps for each um from the point (``flow/scripts/eco.tcl``)
 =====  ===================================================================  ========  ===========================================================  ================================  =================
 
 The rows rest on run fast-1 (``runs/fast-1.rst``), built in the development
@@ -261,8 +265,13 @@ utilization was 52.51%, about 53.6% with release 1.1's growth, and the final
 database 53.58% with 10,758 um^2 of cells. G8 was found by sign-off run
 signoff-10, not by the review, whose remark on F1 had named the cause; the
 ECO round's buffer cleared it in sign-off runs signoff-11 and signoff-12,
-the last with ``--release``. The covers hold for
-that build; release 1.2's clean-checkout run has not been made.
+the last with ``--release``. G9 was found by the project's clock report in
+run refine-2, not by the review. In run refine-4 (``runs/refine-4.rst``) the
+grade's port buffers put ``read_pointer`` at +37.3 ps in the clock report
+and at 36.1 ps in sign-off run signoff-20, against 40.7 and 40.69 ps; the
+choice's own estimate, which times the buffer's new nets without wire, had
+put the centre of its 27 registers at +6.0 ps. The covers hold for those
+builds; release 1.2's clean-checkout run has not been made.
 
 6. Findings of the refinement review
 ====================================

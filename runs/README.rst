@@ -100,6 +100,9 @@ refine-3     reduced outline     detailed route   +40.8      0         -11.5    
 refine-3     reduced outline     ECO              +40.8      0         +10.0      0         0      -
 refine-3     ECO 1               ECO              +40.8      0         +10.0      -         0      -
 signoff-19   ECO 1               sign-off         +40.8      0         +10.0      -         0      10,967
+refine-4     speed grade         detailed route   +12.4      0         +7.3       0         0      -
+refine-4     speed grade         ECO              +12.2      0         +10.1      0         0      -
+signoff-20   speed grade         sign-off         +12.2      0         +9.7       0         0      11,064
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -122,7 +125,11 @@ its routed layouts. refine-3.rst rebuilds the reduced outline on another
 machine and lays ECO 1 out with the router held to the patch's nets, in
 three rounds of which the first two failed sign-off (LVS, then routing) and
 were stopped; its sign-off run is signoff-19, ``tfoe_reduced_eco1.png`` its
-routed layout and refine-3.sha256 its hash list. From fast-trial on, hold at
+routed layout and refine-3.sha256 its hash list. refine-4.rst lays the
+speed grade out again from its placed database, with the ECO round's port
+buffers hung on the tree point that centres them; its sign-off run is
+signoff-20, ``tfoe_fast.png`` its routed layout and refine-4.sha256 the hash
+list that ``HASH_LIST`` names. From fast-trial on, hold at
 placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
 route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.

@@ -19,20 +19,20 @@ tfoe,wire_length_um,392273
 tfoe_fast,bench_occasion_cycles,45362
 tfoe_fast,bench_passes,19
 tfoe_fast,bench_report_latency,45617
-tfoe_fast,cell_area_um2,11063
+tfoe_fast,cell_area_um2,11064.1
 tfoe_fast,core_area_um2,40947.4
 tfoe_fast,die_area_um2,41278.1
 tfoe_fast,excepted_endpoints,396
 tfoe_fast,exceptions,18
-tfoe_fast,hold_slack_ns,0.009462
+tfoe_fast,hold_slack_ns,0.009684
 tfoe_fast,max_delays_ns,4.8828
 tfoe_fast,period_ns,0.8138
-tfoe_fast,power_mw,72.0397
+tfoe_fast,power_mw,72.0406
 tfoe_fast,report_latency_margin,1841
-tfoe_fast,setup_slack_ns,0.01215
+tfoe_fast,setup_slack_ns,0.012228
 tfoe_fast,synth_cells,83910
 tfoe_fast,timed_endpoints,32999
-tfoe_fast,wire_length_um,391246
+tfoe_fast,wire_length_um,391306
 tfoe_reduced,bench_occasion_cycles,45362
 tfoe_reduced,bench_passes,19
 tfoe_reduced,bench_report_latency,45615

@@ -33,32 +33,31 @@ section 11).
 
 The RTL sources fit the peak interpolation on the fit amplitude A
 (doc/spec.rst, section 3.7), which changes every netlist of releases 1.0 and
-1.1 and of run fast-1. Every level is signed off on that RTL. Run refine-2
-([runs/refine-2.rst](runs/refine-2.rst)) laid out every level, with the port
-registers held to the mean clock arrival, and signed off the base outline,
-the reduced outline and the speed grade. Run refine-3
-([runs/refine-3.rst](runs/refine-3.rst)) rebuilt the reduced outline, whose
-final DEF, netlist and SPEF equal run refine-2's, and signed off ECO 1,
-whose stage now holds every net that the patch does not need while the
-router works. The table gives each target against those runs. The figures
-are the sign-off command's, or the project's own checks in the same run.
+1.1 and of run fast-1. Each level has SIGNOFF PASS on that RTL, but from
+three runs and not from one `make signoff` of the present commit (open
+items): the base and reduced outlines from run refine-2
+([runs/refine-2.rst](runs/refine-2.rst)), ECO 1 from run refine-3
+([runs/refine-3.rst](runs/refine-3.rst)) and the speed grade from run
+refine-4 ([runs/refine-4.rst](runs/refine-4.rst)). The table gives each
+target against those runs. The figures are the sign-off command's, or the
+project's own checks in the same run.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-16, 30 checks) | SIGNOFF PASS (signoff-19, 30 checks) | SIGNOFF PASS (signoff-18, 30 checks) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-16, 30 checks) | SIGNOFF PASS (signoff-19, 30 checks) | SIGNOFF PASS (signoff-20, 30 checks) |
 | Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2, outline kept (`frozen`) | 41,278 um^2, outline kept (`frozen`) |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.8 ps (TT +140.6, FF +192.7) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.6, FF +147.2) |
-| Hold at SS, TT and FF, both modes | not negative | +11.7, +12.0, +9.3 ps | +17.4, +16.9, +10.0 ps | +17.4, +16.9, +10.0 ps | +14.7, +13.3, +9.5 ps |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.8 ps (TT +140.6, FF +192.7) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.7, FF +147.3) |
+| Hold at SS, TT and FF, both modes | not negative | +11.7, +12.0, +9.3 ps | +17.4, +16.9, +10.0 ps | +17.4, +16.9, +10.0 ps | +14.7, +13.3, +9.7 ps |
 | Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,362 (bench `workload`) | 45,362 | 45,362 | 45,362 |
 | Report latency less 2,304 per pass | at most 6,500 | 45,615 - 43,776 = 1,839 | 1,839 | 1,839 | 45,617 - 43,776 = 1,841 |
 | Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 83,746 synthesized at LANES = 7 | same netlist | 83,747 synthesized from the patched RTL | 83,910 synthesized from the patched RTL |
 | Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.96% | 54.16% | 54.16% | 54.42% |
-| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.79% | 0.50% | 0.50% | 0.98% (from its own scan netlist) |
+| Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.79% | 0.50% | 0.50% | 0.99% (from its own scan netlist) |
 | SLVT share of cells | at most 32% | 10.63% | 10.67% | 10.67% | 11.28% |
-| Port registers against the mean clock arrival (sign-off port skew at SS, TT, FF) | 5% of the period (45.21 ps; grade 40.69 ps) | 39.9, 32.8, 28.6 ps | 23.1, 19.8, 18.0 ps | 23.1, 19.8, 18.0 ps | 40.4, 31.5, 27.2 ps; the project's clock report reads +42.1 ps against 40.7 (below) |
-| Clock pin slew at TT | at most 60 ps | 47.9 ps | 32.0 ps | 32.0 ps | 44.0 ps |
+| Port registers against the mean clock arrival (sign-off port skew at SS, TT, FF) | 5% of the period (45.21 ps; grade 40.69 ps) | 39.9, 32.8, 28.6 ps | 23.1, 19.8, 18.0 ps | 23.1, 19.8, 18.0 ps | 36.1, 29.7, 26.5 ps; the project's clock report +37.3 ps against 40.7 |
+| Clock pin slew at TT | at most 60 ps | 47.9 ps | 32.0 ps | 32.0 ps | 44.2 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Slew at every pin | at most 320 ps | 272.7 ps | 237.3 ps | 237.3 ps | no pin over the limit |
+| Slew at every pin | at most 320 ps | 272.7 ps | 237.3 ps | 237.3 ps | 251.7 ps |
 | Static IR drop | at most 3% per rail | 1.03% (7.2 mV) at 64.7 mW | 1.58% (11.1 mV) at 64.6 mW | 1.58% (11.1 mV) at 64.6 mW | 0.94% (6.6 mV) at 72.0 mW |
 | Pins kept (north, west, south, notch; east order) | unchanged | reference | passed against the base outline's (`make pin-compare`, 222 pins) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
 | Line and branch coverage | at least 90% | 99.5% and 98.7% | 99.5% and 98.7% | 99.5% and 98.7% on the patched RTL | 99.5% and 98.5% on the patched RTL |
@@ -154,7 +153,7 @@ scans it at 813.8 ps, and runs the shared stages from the floorplan on in
 | `make eco1-checks` | ECO 1's own checks: register-port reset on both RTLs and the ECO netlist, four-state, scan shift |
 | `make fast-checks` | the speed grade's own checks: scan shift, chain 15 against the base scan netlist's, four-state, register-port reset, pins against the tapeout level |
 | `make model-compare` | the SS model against flat timing on port paths |
-| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-3.sha256`: the reduced outline and ECO 1 of run refine-3, the base outline and the speed grade of run refine-2); the list of this build written to `build/hashes/levels.sha256` |
+| `make build-hashes`, `make build-hashes-record` | every level's netlists and databases against the list that `HASH_LIST` names (`runs/refine-4.sha256`: the base outline of run refine-2, the reduced outline and ECO 1 of run refine-3, the speed grade of run refine-4); the list of this build written to `build/hashes/levels.sha256` |
 | `make density-map` | placement density in 10 um bins and in the north band |
 | `python3 model/gen_cases.py` | rewrites the test cases in `tests/cases/` |
 
@@ -164,9 +163,12 @@ mean clock arrival. The reduced outline, ECO 1 and the speed grade move
 single registers and clock gates inside `flow/scripts/cts.tcl`
 (`PORT_GROUP_TARGET`); the base outline, whose tree leaves whole subtrees
 of port registers late, moves subtrees and delays early registers in
-`flow/scripts/port_subtrees.tcl` (`PORT_SUBTREE_TARGET`). The ECO round
-gives a register whose clock slew at SS is over `CLOCK_SINK_SLEW` a buffer
-of its own on every level.
+`flow/scripts/port_subtrees.tcl` (`PORT_SUBTREE_TARGET`). On every level
+the ECO round gives the registers whose clock slew at SS is over
+`CLOCK_SINK_SLEW` a buffer of their own: in series for most registers, and
+for the port registers of a net on the ungated tree a buffer hung on the
+tree point whose arrival plus the buffer's delay centres them on the mean
+(`flow/scripts/eco.tcl`).
 
 ECO 1's stage routes the patch's nets afresh and, with
 `flow/scripts/hold_wires.tcl`, holds every other routed net while the
@@ -209,7 +211,12 @@ four levels. In run refine-3, on another machine of 15 cores and 47 GB, the
 reduced outline's route took 68.3 minutes and its ECO round 39.0, about
 twice as long as in run refine-2; ECO 1's round, which holds the other
 nets, took 13.9 minutes at a peak of 11.2 GB, and its sign-off run at 12
-jobs 44.7 minutes at 22.4 GB.
+jobs 44.7 minutes at 22.4 GB. On the same machine in run refine-4, the
+speed grade's route took 75.6 minutes, each of its two ECO rounds 35.9, and
+its sign-off run at 12 jobs 47.8 minutes at 23.5 GB. The router's rounds
+of the four levels come to about 6.5 hours there, and a whole `make
+signoff` to about 9 to 10 hours ([runs/refine-4.rst](runs/refine-4.rst),
+section 7).
 
 ## Releases
 
@@ -220,7 +227,7 @@ are those of commit 4a6347b and earlier.
 |---|---|---|---|
 | 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
 | 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
-| 1.2 | - | - | not made: runs refine-2 and refine-3 signed off every level of the RTL with the fits on A, but neither was a clean-checkout `make signoff` ([runs/refine-2.rst](runs/refine-2.rst), [runs/refine-3.rst](runs/refine-3.rst)) |
+| 1.2 | - | - | not made: runs refine-2, refine-3 and refine-4 signed off every level of the RTL with the fits on A between them, but none was a clean-checkout `make signoff` ([runs/refine-2.rst](runs/refine-2.rst), [runs/refine-3.rst](runs/refine-3.rst), [runs/refine-4.rst](runs/refine-4.rst)) |
 
 ## Open items
 
@@ -237,34 +244,38 @@ held nets' guides are made again after the round, and on a small trial
 block a second router pass over nets whose guides had been made again
 stopped on DRT-0218, so the stage runs the router once.
 
-On the speed grade the sign-off port skew at SS is 40.36 ps against
-40.69 ps, at `u_report_quantizer/read_pointer`, which sits behind a buffer
-of the ECO round's clock sink-slew split. The project's clock report, which
-reads the flow's own extraction, puts the same register at +42.1 ps against
-its 40.7 ps limit and fails, so `make signoff-fast` ends in an error although
-the sign-off command passed. The base outline's port skew is 39.9 ps against
+The ECO round chooses the point for the port registers' buffer by an
+estimate that times the buffer's new nets without wire. On the speed grade
+it put the centre of the 27 registers behind one buffer at +6.0 ps, and the
+extracted round put `u_report_quantizer/read_pointer` at +37.3 ps against
+the clock report's 40.7 ps (sign-off: 36.1 ps against 40.69 ps), after
+98.3 um of new clock wire from the chosen point ([runs/refine-4.rst](runs/refine-4.rst),
+section 4). The grade passes with 3.4 ps to spare in the clock report; an
+estimate with the new wires was not tried. The base outline's port skew is 39.9 ps against
 45.21 ps. Its clock tree leaves the report quantizer's north registers up to
 70 ps late, and `flow/scripts/port_subtrees.tcl` moves subtrees and delays
 early registers on that outline only. The other levels keep the per-register
 group of `cts.tcl`, and one method for every level was not tried.
 
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout has not been run
-on the RTL with the fits on A, so there is no release 1.2. Run refine-2 took
-synthesis to placement from run refine-1's build of the same sources and
-pulled in the base outline's clock-tree step and the second ECO round during
-the run ([runs/refine-2.rst](runs/refine-2.rst), section 1). Run refine-3
-built the reduced outline and ECO 1 only, with ECO 1's stage changes pulled
-in before its round ([runs/refine-3.rst](runs/refine-3.rst)). Its reduced
-outline has run refine-2's DEF, netlist and SPEF, but its global-route,
-route, ECO and final databases differ in bytes from run refine-2's, for a
-reason not found; the base outline was not built, so the reduced outline's
-sign-off (its `[frozen]` table starts from the base outline's database)
-was not run again. The speed grade's sign-off run signoff-18 compared its
-ports, pins, pin order and outline with run refine-2's ECO 1 database, not
-with run refine-3's. Run refine-3's stages read the flow's constraint check
-with check_setup's single-item lines ("There is 1 ..."), which the check
-missed up to commit 16e9ab8; the base outline and the speed grade were laid
-out before it.
+No single `make signoff` has laid out and signed off every level of the
+present commit, so there is no release 1.2. Each level has SIGNOFF PASS on
+the RTL with the fits on A, from three runs: the base and reduced outlines
+from run refine-2 (signoff-15 and signoff-16), ECO 1 from run refine-3
+(signoff-19) and the speed grade from run refine-4 (signoff-20). The base
+outline was laid out before two changes of the flow's stage inputs: the
+constraint check's single-item lines (commit 16e9ab8) and the ECO round's
+port buffers (commit 3718685), and it was not built again. The reduced
+outline's ECO round, run with the present script on run refine-3's routed
+database, gave that run's ECO database and SPEF byte for byte, so the
+reduced outline's and ECO 1's layouts are those of the present flow.
+The reduced outline's `[frozen]` table starts from the base outline's final
+database, which was not rebuilt, so its sign-off was not run again on run
+refine-3's databases; those have run refine-2's DEF, netlist and SPEF, but
+their global-route, route, ECO and final `.odb` files differ in bytes from
+run refine-2's, as the grade's global-route and routed databases do in run
+refine-4, for a reason not found. On this machine a whole `make signoff`
+takes about 9 to 10 hours, longer than one working session
+([runs/refine-4.rst](runs/refine-4.rst), section 7).
 
 The accuracy of specification section 3.7 rests on sampling, about 15,000
 noise-free pairs in all, not on a proof; its worst case is a pair whose peak
