@@ -119,12 +119,10 @@ against the hash list that `HASH_LIST` names, with its fault cases, the speed gr
 15 against the base scan netlist's with its fault case, and the scan-shift, four-state and
 register-port reset simulations with their fault cases, the last on the RTL
 sources, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
-which took 28 minutes 50 seconds from a clean clone of commit 9a09b0f without
-HOME on the otherwise idle machine of run refine-3, above the aim of 20
-minutes (34 minutes 37 seconds at commit 0fb5eb8 at the lowest priority
-beside a sign-off run of 12 jobs). On the machine of run refine-2, whose
-router was about twice as fast, it took 15 minutes 47 seconds at commit
-6164e14.
+which took 33 minutes 29 seconds from a clean clone of commit 3bc43c3
+without HOME on the otherwise idle machine of runs refine-3 and refine-4,
+above the aim of 20 minutes. On the machine of run refine-2, whose router
+was about twice as fast, it took 15 minutes 47 seconds at commit 6164e14.
 
 ## Flow
 
