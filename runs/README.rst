@@ -103,6 +103,13 @@ signoff-19   ECO 1               sign-off         +40.8      0         +10.0    
 refine-4     speed grade         detailed route   +12.4      0         +7.3       0         0      -
 refine-4     speed grade         ECO              +12.2      0         +10.1      0         0      -
 signoff-20   speed grade         sign-off         +12.2      0         +9.7       0         0      11,064
+clean-2      base outline        detailed route   +37.0      0         +1.4       0         0      -
+clean-2      base outline        ECO              +36.4      0         +9.9       0         0      -
+clean-2      reduced outline     detailed route   +40.8      0         -11.5      0         0      -
+clean-2      reduced outline     ECO              +40.8      0         +10.0      0         0      -
+clean-2      ECO 1               ECO              +40.8      0         +10.0      -         0      -
+signoff-21   reduced outline     sign-off         +40.8      0         +10.0      0         0      10,967
+signoff-22   ECO 1               sign-off         +40.8      0         +10.0      -         0      10,967
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -119,9 +126,8 @@ the fits on A, from a clean clone of commit 5f0c378, and its sign-off runs
 are rows of their own. refine-2.rst lays every level out again from the
 same netlists, with the port registers held to the mean clock arrival on
 every level and a second ECO round where the first one misses; its
-sign-off runs are signoff-15 to signoff-18, and ``tfoe.png``,
-``tfoe_reduced.png``, ``tfoe_reduced_eco1.png`` and ``tfoe_fast.png`` are
-its routed layouts. refine-3.rst rebuilds the reduced outline on another
+sign-off runs are signoff-15 to signoff-18, and ``tfoe_reduced.png`` is
+its reduced outline's routed layout. refine-3.rst rebuilds the reduced outline on another
 machine and lays ECO 1 out with the router held to the patch's nets, in
 three rounds of which the first two failed sign-off (LVS, then routing) and
 were stopped; its sign-off run is signoff-19, ``tfoe_reduced_eco1.png`` its
@@ -129,7 +135,12 @@ routed layout and refine-3.sha256 its hash list. refine-4.rst lays the
 speed grade out again from its placed database, with the ECO round's port
 buffers hung on the tree point that centres them; its sign-off run is
 signoff-20, ``tfoe_fast.png`` its routed layout and refine-4.sha256 the hash
-list that ``HASH_LIST`` names. From fast-trial on, hold at
+list that ``HASH_LIST`` names. clean-2.rst is ``make signoff`` from a clean
+checkout of commit 4d402b4, which laid out the base outline, the reduced
+outline and ECO 1 and ended before the speed grade's route; its sign-off
+runs, started by hand in the same clone, are signoff-21 (reduced outline)
+and signoff-22 (ECO 1), and signoff-23 (base outline), ``tfoe.png`` is its
+base outline's routed layout and clean-2.sha256 its hash list. From fast-trial on, hold at
 placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,
 route-red-t14, eco-t14, eco-base-t14, eco1-t14 and eco1-mmap and the sign-off runs at 3 and 2 jobs.
@@ -162,13 +173,14 @@ Command                            Result
 ``make ci-flow``                   flow to global placement and the check on it
 ``make early``                     sign-off's early run on the placed database
 ``make density-map``               placement density in 10 um bins and in the north band
-``make signoff``                   every stage of both outlines and ECO 1, sign-off and the project's own checks
+``make signoff``                   every stage of both outlines, ECO 1 and the speed grade, sign-off and the project's own checks
 =================================  ==================================================
 
 The placed layout of place-4 is in ``place.png`` and the routed layout of
-clean-1 in ``route.png``. The routed layouts of every level from run
-refine-2 are in ``tfoe.png``, ``tfoe_reduced.png``, ``tfoe_reduced_eco1.png``
-and ``tfoe_fast.png``.
+clean-1 in ``route.png``. The routed layouts of the levels are in
+``tfoe.png`` (base outline, run clean-2), ``tfoe_reduced.png`` (run
+refine-2, whose DEF run clean-2 made again), ``tfoe_reduced_eco1.png`` (run
+refine-3, likewise) and ``tfoe_fast.png`` (run refine-4).
 
 Run signoff-4 judged clean-1's build with ``--record``, which renewed
 ``signoff.csv``, and passed every check:

@@ -33,18 +33,20 @@ section 11).
 
 The RTL sources fit the peak interpolation on the fit amplitude A
 (doc/spec.rst, section 3.7), which changes every netlist of releases 1.0 and
-1.1 and of run fast-1. Each level has SIGNOFF PASS on that RTL, but from
-three runs and not from one `make signoff` of the present commit (open
-items): the base and reduced outlines from run refine-2
-([runs/refine-2.rst](runs/refine-2.rst)), ECO 1 from run refine-3
-([runs/refine-3.rst](runs/refine-3.rst)) and the speed grade from run
-refine-4 ([runs/refine-4.rst](runs/refine-4.rst)). The table gives each
-target against those runs. The figures are the sign-off command's, or the
-project's own checks in the same run.
+1.1 and of run fast-1. Run clean-2 ([runs/clean-2.rst](runs/clean-2.rst)),
+`make signoff` from a clean checkout of commit 4d402b4, laid out the base
+outline, the reduced outline and ECO 1 and signed off the reduced outline
+(signoff-21) and ECO 1 (signoff-22); the base outline's sign-off run,
+signoff-23, had not ended when this was written, so its column gives run
+refine-2's sign-off of an earlier layout. The run did not finish: the speed
+grade was built up to its clock tree and not routed, so its column is run
+refine-4's ([runs/refine-4.rst](runs/refine-4.rst)), and no single run has
+signed off all four levels (open items). The figures are the sign-off
+command's, or the project's own checks in the same run.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-16, 30 checks) | SIGNOFF PASS (signoff-19, 30 checks) | SIGNOFF PASS (signoff-20, 30 checks) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-21, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-22, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-20, 30 checks) |
 | Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2, outline kept (`frozen`) | 41,278 um^2, outline kept (`frozen`) |
 | Core clock 1105.92 MHz, setup at SS | slack not negative | +35.8 ps (TT +140.6, FF +192.7) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.7, FF +147.3) |
 | Hold at SS, TT and FF, both modes | not negative | +11.7, +12.0, +9.3 ps | +17.4, +16.9, +10.0 ps | +17.4, +16.9, +10.0 ps | +14.7, +13.3, +9.7 ps |
@@ -67,7 +69,7 @@ ECO 1 has targets of its own, set from the patch, which the sign-off command
 measures against the reduced outline's final database. Its new flop keeps
 the old register's name, as [runs/eco1-2.rst](runs/eco1-2.rst) explains.
 
-| ECO 1 target | Limit | Run refine-3 (signoff-19) |
+| ECO 1 target | Limit | Run clean-2 (signoff-22) |
 |---|---|---|
 | Cells added (AO22 and inverter of the scan mux, tie) | at most 3 | 3 |
 | Cells removed | none | 0 |
@@ -202,19 +204,20 @@ With the speed grade, `make signoff` builds and signs off four levels. In
 run refine-2 ([runs/refine-2.rst](runs/refine-2.rst)) the router's rounds at
 14 threads took 25 to 32 minutes for a route and 15 to 29 minutes for an ECO
 round, taking turns on the pool, and the sign-off runs 31 to 57 minutes, two
-at a time in a pool of 42 GB. From the clock trees to the end of the own
-checks, with the base outline's tree built four times, the run took 5 hours
-10 minutes. No clean run of `make signoff` from synthesis has measured the
-four levels. In run refine-3, on another machine of 15 cores and 47 GB, the
-reduced outline's route took 68.3 minutes and its ECO round 39.0, about
-twice as long as in run refine-2; ECO 1's round, which holds the other
-nets, took 13.9 minutes at a peak of 11.2 GB, and its sign-off run at 12
-jobs 44.7 minutes at 22.4 GB. On the same machine in run refine-4, the
-speed grade's route took 75.6 minutes, each of its two ECO rounds 35.9, and
-its sign-off run at 12 jobs 47.8 minutes at 23.5 GB. The router's rounds
-of the four levels come to about 6.5 hours there, and a whole `make
-signoff` to about 9 to 10 hours ([runs/refine-4.rst](runs/refine-4.rst),
-section 7).
+at a time in a pool of 42 GB. In run refine-4, on a machine whose router was
+about half as fast, the speed grade's route took 75.6 minutes, each of its
+two ECO rounds 35.9, and its sign-off run at 12 jobs 47.8 minutes at 23.5 GB.
+Run clean-2, the one clean-checkout `make signoff` of four levels so far,
+ran on a machine of 15 cores and 47 GB: 12 minutes of synthesis, 18 minutes
+from the floorplans to the clock trees, routes of 59.1 and 56.7 minutes for the
+reduced and base outlines, ECO rounds of 33.2 minutes for the reduced
+outline, 61.3 for the base outline (two attempts, the first stopped by
+DRT-1231) and 9.4 for ECO 1, and sign-off runs of 91.7 and 93.8 minutes for
+two side by side at 3 jobs each
+([runs/clean-2.rst](runs/clean-2.rst)). At that pace the router's rounds of
+the four levels come to about 5 hours and the whole run to about 8 to 9
+hours, longer than one working session, and clean-2 ended before the
+grade's route.
 
 ## Releases
 
@@ -225,7 +228,7 @@ are those of commit 4a6347b and earlier.
 |---|---|---|---|
 | 1.0 | 830581c | 2026-12-21 | `make signoff` from a clean checkout: SIGNOFF PASS on `tfoe` (30 checks) and `tfoe_reduced` (31 checks), both with `--release`; the project's own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst)) |
 | 1.1 | 4eedf73 | 2026-12-22 | `make signoff SIGNOFF_ARGS=--release` from a clean checkout in 4 h 29 min: SIGNOFF PASS on `tfoe` (30 checks), `tfoe_reduced` (31 checks) and `tfoe_reduced_eco1` (31 checks), all with `--release`; the project's own checks passed; the two outlines' netlists and databases equal release 1.0's (30 of 30 hashes) ([runs/release-1.1.rst](runs/release-1.1.rst)) |
-| 1.2 | - | - | not made: runs refine-2, refine-3 and refine-4 signed off every level of the RTL with the fits on A between them, but none was a clean-checkout `make signoff` ([runs/refine-2.rst](runs/refine-2.rst), [runs/refine-3.rst](runs/refine-3.rst), [runs/refine-4.rst](runs/refine-4.rst)) |
+| 1.2 | - | - | not made: run clean-2, `make signoff` from a clean checkout of 4d402b4, did not reach the speed grade's route ([runs/clean-2.rst](runs/clean-2.rst)); every level's last SIGNOFF PASS is listed under open items |
 
 ## Open items
 
@@ -256,24 +259,30 @@ early registers on that outline only. The other levels keep the per-register
 group of `cts.tcl`, and one method for every level was not tried.
 
 No single `make signoff` has laid out and signed off every level of the
-present commit, so there is no release 1.2. Each level has SIGNOFF PASS on
-the RTL with the fits on A, from three runs: the base and reduced outlines
-from run refine-2 (signoff-15 and signoff-16), ECO 1 from run refine-3
-(signoff-19) and the speed grade from run refine-4 (signoff-20). The base
-outline was laid out before two changes of the flow's stage inputs: the
-constraint check's single-item lines (commit 16e9ab8) and the ECO round's
-port buffers (commit 3718685), and it was not built again. The reduced
-outline's ECO round, run with the present script on run refine-3's routed
-database, gave that run's ECO database and SPEF byte for byte, so the
-reduced outline's and ECO 1's layouts are those of the present flow.
-The reduced outline's `[frozen]` table starts from the base outline's final
-database, which was not rebuilt, so its sign-off was not run again on run
-refine-3's databases; those have run refine-2's DEF, netlist and SPEF, but
-their global-route, route, ECO and final `.odb` files differ in bytes from
-run refine-2's, as the grade's global-route and routed databases do in run
-refine-4, for a reason not found. On this machine a whole `make signoff`
-takes about 9 to 10 hours, longer than one working session
-([runs/refine-4.rst](runs/refine-4.rst), section 7).
+present commit, so there is no release 1.2. Run clean-2, `make signoff`
+from a clean checkout of commit 4d402b4, ran out of its session before the
+speed grade's route ([runs/clean-2.rst](runs/clean-2.rst), section 7). By
+level, the last finished layout and the last SIGNOFF PASS are:
+
+| Level | Last finished layout | Last SIGNOFF PASS |
+|---|---|---|
+| `tfoe` | run clean-2, commit 4d402b4 | signoff-15, run refine-2 (commit 390ea58), on a layout made before commits 16e9ab8 and 3718685; signoff-23 on run clean-2's layout had not ended when this was written |
+| `tfoe_reduced` | run clean-2, commit 4d402b4 | signoff-21, run clean-2 |
+| `tfoe_reduced_eco1` | run clean-2, commit 4d402b4 | signoff-22, run clean-2 |
+| `tfoe_fast` | run refine-4, commit 3718685 | signoff-20, run refine-4 |
+
+Run clean-2's reduced outline and ECO 1 have the DEF, netlists and SPEF of
+run refine-3, and its base outline is the first made with the ECO round's
+port buffers of commit 3718685. The grade's synthesis to clock tree in run
+clean-2 equals run refine-4's, and no stage input of the grade changed
+between 3718685 and 4d402b4, but its route, ECO rounds and sign-off were
+not run again. The `.odb` files after global routing differ in bytes from
+run to run while their DEF, netlists and SPEF are equal, for a reason not
+found. The sign-off runs of clean-2 were started by hand with the make
+targets of `make signoff` in the same clone, since the run's own sign-off
+step comes after the grade's rounds, and the run was started with
+`SIGNOFF_ARGS="--release --record"`, which the sign-off command refuses;
+the hand-started runs used `--release` alone.
 
 The accuracy of specification section 3.7 rests on sampling, about 15,000
 noise-free pairs in all, not on a proof; its worst case is a pair whose peak
