@@ -110,6 +110,7 @@ clean-2      reduced outline     ECO              +40.8      0         +10.0    
 clean-2      ECO 1               ECO              +40.8      0         +10.0      -         0      -
 signoff-21   reduced outline     sign-off         +40.8      0         +10.0      0         0      10,967
 signoff-22   ECO 1               sign-off         +40.8      0         +10.0      -         0      10,967
+signoff-23   base outline        sign-off         +35.5      0         +9.3       0         0      10,998
 ===========  ==================  ===============  =========  ========  =========  ========  =====  =============
 
 The runs that decided something have a record of their own:
@@ -138,8 +139,8 @@ signoff-20, ``tfoe_fast.png`` its routed layout and refine-4.sha256 the hash
 list that ``HASH_LIST`` names. clean-2.rst is ``make signoff`` from a clean
 checkout of commit 4d402b4, which laid out the base outline, the reduced
 outline and ECO 1 and ended before the speed grade's route; its sign-off
-runs, started by hand in the same clone, are signoff-21 (reduced outline)
-and signoff-22 (ECO 1), and signoff-23 (base outline), ``tfoe.png`` is its
+runs, started by hand in the same clone, are signoff-21 (reduced outline),
+signoff-22 (ECO 1) and signoff-23 (base outline), ``tfoe.png`` is its
 base outline's routed layout and clean-2.sha256 its hash list. From fast-trial on, hold at
 placement is the worst of SS and FF on ideal clocks. The memory plan and schedule of ``make
 signoff`` are in memory.rst, with the measurement runs route-t4, route-t14,

@@ -26,8 +26,10 @@ session's time ran out, since the router's rounds take turns in the memory
 pool and the grade's three rounds (route and two ECO rounds) come last.
 The three built levels were signed off by hand in the same clone with the
 make targets that ``make signoff`` runs, and the project's own checks of
-those levels were run the same way (sections 4 and 5). No file of the
-checkout changed during the run.
+those levels were run the same way (sections 4 and 5). No committed file of
+the checkout changed during the run; ``make runs/tfoe.png``, run in the
+clone after the base outline's final stage, rewrote the layout picture,
+which was copied out and restored with ``git checkout``.
 
 The argument ``--record`` was a mistake of the invocation: the sign-off
 command refuses ``--release`` with ``--record`` ("SIGNOFF ERROR: CI and
@@ -161,8 +163,34 @@ runs, each passed:
    scripts/four_state.sh                                 FOUR STATE PASS
    make eco1-checks                                      passed, 373 s
 
-The base outline's run, signoff-23, started at 23:50:58 at 12 jobs and had
-not ended when this was written.
+The base outline's run, signoff-23, took the pool at 23:48:50 once the
+other two had ended, and ran alone at 12 jobs in 39.9 minutes at a peak of
+21.5 GB. It compared the locked limits (``lock``: 3 of 3 items passed):
+
+.. code-block:: text
+
+   SIGNOFF PASS tfoe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+========================================  =========================  =========================
+Figure                                    signoff-23 (base)          signoff-15 (run refine-2)
+========================================  =========================  =========================
+verdict                                   SIGNOFF PASS, 30 checks    SIGNOFF PASS, 29 checks
+setup at SS, TT, FF (func)                +35.5, +139.5, +192.2 ps   +35.8, +140.6, +192.7 ps
+hold at SS, TT, FF                        +11.7, +11.2, +9.3 ps      +11.7, +12.0, +9.3 ps
+port skew at SS, TT, FF (core_clk)        29.2, 21.1, 18.1 ps        39.9, 32.8, 28.6 ps
+clock pin slew at TT                      47.9 ps                    47.9 ps
+slew at every pin, TT                     272.7 ps                   272.7 ps
+static IR drop, power                     1.27% (8.9 mV), 64.7 mW    1.03% (7.2 mV), 64.7 mW
+cell area, wire length                    10,998.4 um^2, 392,358 um  10,998.2 um^2, 392,273 um
+utilization, growth, SLVT (own check)     51.96%, 0.79%, 10.63%      51.96%, 0.79%, 10.63%
+========================================  =========================  =========================
+
+The port buffer took the base outline's port skew at SS from 39.9 to 29.2
+ps. The project's clock report on the ECO database put the north group's
+furthest register at -33.6 ps, the west group's at +18.1 ps and the scan
+group's at +30.2 ps, against 45.2 ps; the utilization check and the model
+comparison passed as well. The IR drop figure rose from 1.03% to 1.27% at
+the same power; the cause was not looked into.
 
 6. Gate timeline
 ================
@@ -238,10 +266,15 @@ tfoe_reduced-signoff-outline                    23:46:40  333     0.0     0.2   
 tfoe_reduced-signoff-outline                    23:46:49  333     0.0     0.9     3 GB   1.1 GB   20 GB   0
 tfoe_reduced-model-compare                      23:47:43  334     0.0     1.8     3 GB   1.5 GB   20 GB   0
 tfoe_reduced_eco1-signoff-outline               23:48:49  335     0.0     0.2     3 GB   1.1 GB   3 GB    0
+signoff-tfoe                                    23:48:50  335     55.2    39.9    30 GB  21.5 GB  6 GB    0
 tfoe_reduced_eco1-signoff-outline               23:49:00  335     0.0     1.7     3 GB   1.5 GB   33 GB   0
 tfoe_reduced-model-compare                      23:49:33  336     0.0     0.0     3 GB   0.1 GB   33 GB   0
 tfoe_reduced_eco1-model-compare                 23:50:40  337     0.0     3.1     3 GB   1.6 GB   30 GB   0
 tfoe_reduced_eco1-model-compare                 23:53:46  340     0.0     0.0     3 GB   0.1 GB   30 GB   0
+tfoe-signoff-outline                            00:28:43  375     0.0     0.2     3 GB   0.9 GB   0 GB    0
+tfoe-signoff-outline                            00:28:56  375     0.0     1.0     3 GB   1.1 GB   0 GB    0
+tfoe-model-compare                              00:29:58  376     0.0     2.2     3 GB   1.5 GB   0 GB    0
+tfoe-model-compare                              00:32:12  378     0.0     0.0     3 GB   0.1 GB   0 GB    0
 ==============================================  ========  ======  ======  ======  =====  =======  ======  ====
 
 7. Where the run stopped, and how it goes on
@@ -250,7 +283,9 @@ tfoe_reduced_eco1-model-compare                 23:53:46  340     0.0     0.0   
 Not run: the speed grade's route, its two ECO rounds, finish and views,
 its sign-off run and ``make fast-checks``, and the hash record of
 ``level-checks``. The grade's gate process was left stopped while the
-sign-off runs of the other levels took the pool.
+sign-off runs of the other levels took the pool, and the run's processes
+were ended at 00:35 UTC on 2026-12-26, after the base outline's sign-off
+run, 6 hours 33 minutes after the command started.
 
 The run's build folder held, at its end, every stage of the three other
 levels and the grade up to ``build/tfoe_fast/cts/tfoe_cts.odb``. Stages are
@@ -261,7 +296,10 @@ are those of ``runs/clean-2.sha256``, which ``python3
 scripts/build_hashes.py --levels tfoe tfoe_reduced tfoe_reduced_eco1
 --check runs/clean-2.sha256`` compares (39 of 39 equal when this was
 written). On an empty build folder the whole run starts again. At this
-machine's pace the grade's three rounds take about 3 hours (75.6 and 2 x
-35.9 minutes on the machine of run refine-4, whose other rounds were about
-as fast as here) and the four sign-off runs about 3 hours more, two at a
-time.
+machine's pace the grade's three rounds take about 2 to 2.5 hours (75.6 and
+2 x 35.9 minutes on the machine of runs refine-3 and refine-4, where the
+reduced outline's route and round took 68.3 and 39.0 minutes against 59.1
+and 33.2 here) and the four sign-off runs about 3 hours more, two at a
+time. The rounds measured here, 219.8 minutes for the two outlines and
+ECO 1, and the grade's 147 make about 6 hours of routing, and the whole
+run about 9 to 10 hours, longer than one working session.

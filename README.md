@@ -35,32 +35,30 @@ The RTL sources fit the peak interpolation on the fit amplitude A
 (doc/spec.rst, section 3.7), which changes every netlist of releases 1.0 and
 1.1 and of run fast-1. Run clean-2 ([runs/clean-2.rst](runs/clean-2.rst)),
 `make signoff` from a clean checkout of commit 4d402b4, laid out the base
-outline, the reduced outline and ECO 1 and signed off the reduced outline
-(signoff-21) and ECO 1 (signoff-22); the base outline's sign-off run,
-signoff-23, had not ended when this was written, so its column gives run
-refine-2's sign-off of an earlier layout. The run did not finish: the speed
-grade was built up to its clock tree and not routed, so its column is run
-refine-4's ([runs/refine-4.rst](runs/refine-4.rst)), and no single run has
-signed off all four levels (open items). The figures are the sign-off
-command's, or the project's own checks in the same run.
+outline, the reduced outline and ECO 1 and signed them off (signoff-23,
+signoff-21 and signoff-22). The run did not finish: the speed grade was
+built up to its clock tree and not routed, so its column is run refine-4's
+([runs/refine-4.rst](runs/refine-4.rst)), and no single run has signed off
+all four levels (open items). The figures are the sign-off command's, or the
+project's own checks in the same run.
 
 | Target | Limit | Base outline `tfoe` | Reduced outline `tfoe_reduced` | ECO 1 `tfoe_reduced_eco1` | Speed grade `tfoe_fast` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-15, 29 checks) | SIGNOFF PASS (signoff-21, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-22, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-20, 30 checks) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-23, 30 checks) | SIGNOFF PASS (signoff-21, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-22, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-20, 30 checks) |
 | Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2, outline kept (`frozen`) | 41,278 um^2, outline kept (`frozen`) |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.8 ps (TT +140.6, FF +192.7) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.7, FF +147.3) |
-| Hold at SS, TT and FF, both modes | not negative | +11.7, +12.0, +9.3 ps | +17.4, +16.9, +10.0 ps | +17.4, +16.9, +10.0 ps | +14.7, +13.3, +9.7 ps |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.5 ps (TT +139.5, FF +192.2) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.7, FF +147.3) |
+| Hold at SS, TT and FF, both modes | not negative | +11.7, +11.2, +9.3 ps | +17.4, +16.9, +10.0 ps | +17.4, +16.9, +10.0 ps | +14.7, +13.3, +9.7 ps |
 | Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,362 (bench `workload`) | 45,362 | 45,362 | 45,362 |
 | Report latency less 2,304 per pass | at most 6,500 | 45,615 - 43,776 = 1,839 | 1,839 | 1,839 | 45,617 - 43,776 = 1,841 |
 | Cells (planned about 50,000) | LANES 7 to 12, nearest 50,000 | 83,746 synthesized at LANES = 7 | same netlist | 83,747 synthesized from the patched RTL | 83,910 synthesized from the patched RTL |
 | Utilization, routed (cells, taps, macros over the notched core) | at most 52% (base), 56% (reduced) | 51.96% | 54.16% | 54.16% | 54.42% |
 | Cell area growth from the scan netlist (taps and fill left out) | at most 15% | 0.79% | 0.50% | 0.50% | 0.99% (from its own scan netlist) |
 | SLVT share of cells | at most 32% | 10.63% | 10.67% | 10.67% | 11.28% |
-| Port registers against the mean clock arrival (sign-off port skew at SS, TT, FF) | 5% of the period (45.21 ps; grade 40.69 ps) | 39.9, 32.8, 28.6 ps | 23.1, 19.8, 18.0 ps | 23.1, 19.8, 18.0 ps | 36.1, 29.7, 26.5 ps; the project's clock report +37.3 ps against 40.7 |
+| Port registers against the mean clock arrival (sign-off port skew at SS, TT, FF) | 5% of the period (45.21 ps; grade 40.69 ps) | 29.2, 21.1, 18.1 ps; the project's clock report 33.6 ps against 45.2 | 23.1, 19.8, 18.0 ps | 23.1, 19.8, 18.0 ps | 36.1, 29.7, 26.5 ps; the project's clock report +37.3 ps against 40.7 |
 | Clock pin slew at TT | at most 60 ps | 47.9 ps | 32.0 ps | 32.0 ps | 44.2 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
 | Slew at every pin | at most 320 ps | 272.7 ps | 237.3 ps | 237.3 ps | 251.7 ps |
-| Static IR drop | at most 3% per rail | 1.03% (7.2 mV) at 64.7 mW | 1.58% (11.1 mV) at 64.6 mW | 1.58% (11.1 mV) at 64.6 mW | 0.94% (6.6 mV) at 72.0 mW |
+| Static IR drop | at most 3% per rail | 1.27% (8.9 mV) at 64.7 mW | 1.58% (11.1 mV) at 64.6 mW | 1.58% (11.1 mV) at 64.6 mW | 0.94% (6.6 mV) at 72.0 mW |
 | Pins kept (north, west, south, notch; east order) | unchanged | reference | passed against the base outline's (`make pin-compare`, 222 pins) | every pin and the outline equal to the reduced outline's (`frozen`, `make pin-compare-eco1`) | LEF and pin list equal to ECO 1's (`frozen`, `make pin-compare-fast`) |
 | Line and branch coverage | at least 90% | 99.5% and 98.7% | 99.5% and 98.7% | 99.5% and 98.7% on the patched RTL | 99.5% and 98.5% on the patched RTL |
 | Mutants caught | 85% of all, 70% of control | 97% (29 of 30) and 90% (18 of 20) | 97% and 90% | 97% and 90% on the patched RTL | 93% (28 of 30) and 90% (18 of 20) on the patched RTL |
@@ -121,9 +119,11 @@ against the hash list that `HASH_LIST` names, with its fault cases, the speed gr
 15 against the base scan netlist's with its fault case, and the scan-shift, four-state and
 register-port reset simulations with their fault cases, the last on the RTL
 sources, on ECO 1's and on the speed grade's. CI runs it through `.ci/run`,
-which took 33 minutes 29 seconds from a clean clone of commit 3bc43c3
-without HOME on the otherwise idle machine of runs refine-3 and refine-4,
-above the aim of 20 minutes. On the machine of run refine-2, whose router
+which took 33 minutes 4 seconds from a clean clone of commit f1b9702
+without HOME on the machine of run clean-2, at nice 19 beside a sign-off
+run of 12 jobs, and 33 minutes 29 seconds from a clean clone of commit
+3bc43c3 on the otherwise idle machine of runs refine-3 and refine-4, above
+the aim of 20 minutes. On the machine of run refine-2, whose router
 was about twice as fast, it took 15 minutes 47 seconds at commit 6164e14.
 
 ## Flow
@@ -214,10 +214,11 @@ reduced and base outlines, ECO rounds of 33.2 minutes for the reduced
 outline, 61.3 for the base outline (two attempts, the first stopped by
 DRT-1231) and 9.4 for ECO 1, and sign-off runs of 91.7 and 93.8 minutes for
 two side by side at 3 jobs each
-([runs/clean-2.rst](runs/clean-2.rst)). At that pace the router's rounds of
-the four levels come to about 5 hours and the whole run to about 8 to 9
-hours, longer than one working session, and clean-2 ended before the
-grade's route.
+([runs/clean-2.rst](runs/clean-2.rst)). With the grade's route and two
+ECO rounds as in run refine-4 (147 minutes), the router's rounds of the four
+levels come to about 6 hours and the whole run to about 9 to 10 hours,
+longer than one working session, and clean-2 ended before the grade's
+route.
 
 ## Releases
 
@@ -252,8 +253,9 @@ extracted round put `u_report_quantizer/read_pointer` at +37.3 ps against
 the clock report's 40.7 ps (sign-off: 36.1 ps against 40.69 ps), after
 98.3 um of new clock wire from the chosen point ([runs/refine-4.rst](runs/refine-4.rst),
 section 4). The grade passes with 3.4 ps to spare in the clock report; an
-estimate with the new wires was not tried. The base outline's port skew is 39.9 ps against
-45.21 ps. Its clock tree leaves the report quantizer's north registers up to
+estimate with the new wires was not tried. The base outline's port skew is 29.2 ps against
+45.21 ps (signoff-23; 39.9 ps in signoff-15, before the ECO round's port
+buffers). Its clock tree leaves the report quantizer's north registers up to
 70 ps late, and `flow/scripts/port_subtrees.tcl` moves subtrees and delays
 early registers on that outline only. The other levels keep the per-register
 group of `cts.tcl`, and one method for every level was not tried.
@@ -266,7 +268,7 @@ level, the last finished layout and the last SIGNOFF PASS are:
 
 | Level | Last finished layout | Last SIGNOFF PASS |
 |---|---|---|
-| `tfoe` | run clean-2, commit 4d402b4 | signoff-15, run refine-2 (commit 390ea58), on a layout made before commits 16e9ab8 and 3718685; signoff-23 on run clean-2's layout had not ended when this was written |
+| `tfoe` | run clean-2, commit 4d402b4 | signoff-23, run clean-2 |
 | `tfoe_reduced` | run clean-2, commit 4d402b4 | signoff-21, run clean-2 |
 | `tfoe_reduced_eco1` | run clean-2, commit 4d402b4 | signoff-22, run clean-2 |
 | `tfoe_fast` | run refine-4, commit 3718685 | signoff-20, run refine-4 |
@@ -282,7 +284,12 @@ found. The sign-off runs of clean-2 were started by hand with the make
 targets of `make signoff` in the same clone, since the run's own sign-off
 step comes after the grade's rounds, and the run was started with
 `SIGNOFF_ARGS="--release --record"`, which the sign-off command refuses;
-the hand-started runs used `--release` alone.
+the hand-started runs used `--release` alone. signoff-21 and signoff-22 read
+`lock` as not applicable, since the locked limits were not reachable from
+the clone's folder; `signoff lock` in the clone passed, and signoff-23
+compared them itself. The base outline's static IR drop read 1.27% (8.9 mV)
+in signoff-23 against 1.03% (7.2 mV) in signoff-15 at the same power; the
+cause was not looked into.
 
 The accuracy of specification section 3.7 rests on sampling, about 15,000
 noise-free pairs in all, not on a proof; its worst case is a pair whose peak
