@@ -21,9 +21,11 @@ an empty folder, and the command was started at 18:02:02 UTC on 2026-12-25:
 
 The run did not finish. It built and laid out the base outline, the reduced
 outline and ECO 1 from synthesis to their views, and the speed grade from
-synthesis to its clock tree. The grade's route had not started when the
-session's time ran out, since the router's rounds take turns in the memory
-pool and the grade's three rounds (route and two ECO rounds) come last.
+synthesis to its clock tree. The grade's route was held back (section 2)
+and never started: the router's rounds take turns in the memory pool, and
+the grade's three rounds (route and two ECO rounds) and the four sign-off
+runs after them did not fit in the session's remaining time, so the run
+was ended once the other three levels had been signed off (section 7).
 The three built levels were signed off by hand in the same clone with the
 make targets that ``make signoff`` runs, and the project's own checks of
 those levels were run the same way (sections 4 and 5). No committed file of
@@ -84,8 +86,8 @@ first time with the present flow.
 
 The base outline's route (56.7 minutes) gave run refine-2's routed DEF and
 SPEF. Its ECO round stopped once on DRT-1231 (pin
-``u_ingest/beat_point[0]$_SDFF_PP0_/SI`` without an access point, as in
-run refine-2) and routed clean at its second attempt. It is the first base
+``u_ingest/beat_point[0]$_SDFF_PP0_/SI`` without an access point; the
+base outline's round stopped so in earlier runs too) and routed clean at its second attempt. It is the first base
 round with the port registers' own buffers: one port register of
 ``clknet_4_12_0_core_clk_regs`` got a buffer hung on
 ``clkbuf_4_0_0_core_clk_regs``, 134.8 um from it, at an estimated centre of

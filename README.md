@@ -46,7 +46,7 @@ project's own checks in the same run.
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (signoff-23, 30 checks) | SIGNOFF PASS (signoff-21, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-22, 30 checks; lock N/A, see run clean-2) | SIGNOFF PASS (signoff-20, 30 checks) |
 | Die area, bounding box | at most 43,000 um^2 (base), 41,280 um^2 (reduced) | 42,998 um^2, 207.36 by 207.36 um | 41,278 um^2, 199.065 by 207.36 um | 41,278 um^2, outline kept (`frozen`) | 41,278 um^2, outline kept (`frozen`) |
-| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.5 ps (TT +139.5, FF +192.2) | +40.8 ps (TT +153.0, FF +201.9) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.7, FF +147.3) |
+| Core clock 1105.92 MHz, setup at SS | slack not negative | +35.5 ps (TT +139.5, FF +192.2) | +40.8 ps (TT +153.0, FF +201.8) | +40.8 ps (TT +153.0, FF +201.8) | at 1228.8 MHz: +12.2 ps (TT +102.7, FF +147.3) |
 | Hold at SS, TT and FF, both modes | not negative | +11.7, +11.2, +9.3 ps | +17.4, +16.9, +10.0 ps | +17.4, +16.9, +10.0 ps | +14.7, +13.3, +9.7 ps |
 | Cycles per occasion (4 points, 7 lanes) | at most 46,000 | 45,362 (bench `workload`) | 45,362 | 45,362 | 45,362 |
 | Report latency less 2,304 per pass | at most 6,500 | 45,615 - 43,776 = 1,839 | 1,839 | 1,839 | 45,617 - 43,776 = 1,841 |
